@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan of the block was reviewed before design work from the requirements
+and the plan alone, and reviewed a second time later from the same two
+documents. Each finding below came with a failing case. The table keeps the
+case, its severity, the fix that went into the specification and the bench
+run or flow run that covers it. Bench runs are named by their ``+test``
+argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``relK_ready`` registered before use: a header on the pins is lost when
+       ready falls for one cycle and sent twice when it rises.
+     - high
+     - The pin's ready drives only the hold selects of the pin register and
+       of a one-entry skid register; the choice uses the registered skid
+       state.
+     - ``backpressure`` (random ready, every header once and in order, one
+       per cycle with ready high)
+   * - R2
+     - The unheld path read the SRAM at the address written in the same
+       cycle, reaching the pins at edge 7, or 8 after a lost choice.
+     - high
+     - Bypass from the distribution register into the output stage; pins at
+       edge 5; at most two lost choices.
+     - ``workload`` figure ``unheld_latency_max_cycles``; ``contention``
+   * - R3
+     - The defer check looked only at classes present at refresh start and
+       left out the drain after the hold, and a limit below the hold let a
+       rank defer forever or exceed.
+     - high
+     - Every class is checked, empty ones included, with the hold and the
+       drain of the whole ring; limits below the minimum of 700 cycles defer
+       every retrain; a saturated age bound fails.
+     - ``drift`` (limits near the minimum, no request over its limit);
+       ``config`` (limit below the minimum, deferral only)
+   * - R4
+     - Gated flops kept their state through a core reset, because the gate
+       enables were cleared in the first reset cycle.
+     - high
+     - Every gate is forced open by each reset that acts behind it; the
+       divider runs through a core reset; minimum reset lengths cover the
+       synchronizer, gate and leaf edges.
+     - ``reset_core``, ``reset_all``; four-state reset simulation
+   * - R5
+     - With one sequencer, a rank that deferred at every refresh kept it, and
+       the other ranks were never retrained.
+     - medium
+     - A deferral ends the assignment, and the scheduler serves due ranks in
+       rotation, starting after the rank that deferred.
+     - ``rotation``
+   * - R6
+     - During trim table initialization a live lane overran the FIFO, and
+       stale or overwritten beats were folded.
+     - medium
+     - The write side discards beats until the synchronized initialization
+       flag is set; a full FIFO drops and counts a beat.
+     - ``reset_core`` (lanes at full rate through the reset)
+   * - R7
+     - Beats folded between prefetch and commit were measured against old
+       codes, so the next retrain corrected the same drift again.
+     - medium
+     - Beats of the rank are discarded from the passed defer check until the
+       commit ends, and the commit clears the filters (changed again by S2
+       below).
+     - ``drift`` (beats during the wait, codes of the next retrain)
+   * - R8
+     - Eight rings side by side made the outline 1.58:1.
+     - medium
+     - The rings of a pair are stacked north to south with their pins facing
+       one channel on the west.
+     - floorplan check in CI
+   * - R9
+     - The SRAMs had only a typical view, and a flat 10% derate timed the
+       trim read-modify-write about 100 ps too kindly.
+     - low
+     - Slow and fast views are derived from the typical one with the kit's
+       flop ratios, and results resting on them are marked as estimates.
+     - placed timing at SS and FF in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The defer check added to the oldest request's age only the drain of
+       the entries ahead of it. A younger request with 119 entries ahead
+       waited longer and passed a read limit of 500 by 41 cycles.
+     - high
+     - The check adds the drain of the whole ring occupancy to the oldest
+       age bound of every class.
+     - ``drift``, ``config``
+   * - S2
+     - Discarding beats from the prefetch on froze the filters of a rank that
+       kept deferring, so a late retrain sent codes for an old drift.
+     - medium
+     - Beats are folded through the prefetch and the wait. Discarding starts
+       when the defer check passes and ends with the commit.
+     - ``rotation`` (deferring ranks retrained from current filters)
+   * - S3
+     - The reset synchronizer's output drove synchronous resets directly.
+       Its asynchronous assertion could reach some data flops of a port
+       before an edge and its valid flop after it, sending a corrupted
+       header.
+     - medium
+     - Each synchronizer output is registered once in an ordinary flop of its
+       domain, and only that registered reset drives resets and gate forcing,
+       so both of its edges are timed.
+     - timing of the reset paths at sign-off; ``reset_core``
+   * - S4
+     - The synchronized copy of the core reset cleared the FIFO write
+       pointer behind a gate that only the lane's own reset opened, so old
+       entries reappeared after a core reset.
+     - medium
+     - Every gate is forced open by every reset that acts on its flops,
+       including the copy of the other side's reset.
+     - ``reset_core`` (quiet lane with entries before the reset)
+   * - S5
+     - The drain term assumed a port rate that no interface rule gave. A
+       controller taking one header in two cycles halves a ring's drain, and
+       a read passed a limit of 500 by 28 cycles.
+     - medium
+     - The interface specification states the controller rule (``relK_ready``
+       never low two cycles in a row). The check takes four cycles per entry,
+       which makes the minimum limit 700 cycles.
+     - ``drift`` (ready at the slowest rate the rule allows)
