@@ -204,7 +204,7 @@ Host headers
 
 The subchannel is address bits 7:6 and the rank is address bit 8. A request
 header is forwarded unchanged on ``relK_data`` of its subchannel K. For
-example, ``0x2_123_0000_0000_0140`` is a write (opcode 2) with tag ``0x123``
+example, ``0x8_123_0000_0000_0140`` is a write (opcode 8) with tag ``0x123``
 to address ``0x140``, so subchannel 1, rank 1.
 
 Configuration packets
@@ -402,7 +402,8 @@ At that edge the defer check decides. With ``N`` entries in the rank's ring
 and ``A(c)`` the age bound of class ``c`` (0 if the class has no entry), the
 retrain goes ahead only if for every class
 
-* the class has no entry of 512 or more cycles' age bound,
+* the class is not saturated, that is no entry of it has stayed in the ring
+  while the epoch counter went round all eight epochs (512 cycles),
 * ``L(c) >= 700``, and
 * ``A(c) + 166 + 4*N + 8 <= L(c)``,
 
@@ -513,8 +514,10 @@ Resets at the ports
      - After it ends
    * - ``core_rst_n``
      - 16 core_clk cycles, with core_clk and every mon_clk running
-     - ``hdr_ready``, every ``relK_valid`` and every ``upd_validK`` are low;
-       monitor beats are discarded
+     - from the fourth core_clk edge after ``core_rst_n`` falls,
+       ``hdr_ready`` and every ``relK_valid`` are low, and from the third
+       ``upd_clk`` edge every ``upd_validK`` is low; monitor beats are
+       discarded
      - ``hdr_ready`` rises within 8 core cycles; monitor beats are discarded
        for a further 128 core cycles of trim table initialization plus the
        synchronization into each lane, at most 150 core cycles in all;
@@ -525,7 +528,7 @@ Resets at the ports
      - beats of lane K are taken from the fifth mon_clkK edge; trim table,
        drift flags, retrains and every other port are unaffected
 
-The update lane's ``upd_validK`` is low from the first ``upd_clk`` edge of a
-core reset until a retrain sends beats. ``upd_clkK`` runs through every reset.
+``upd_validK`` stays low after a core reset until a retrain sends beats.
+``upd_clkK`` runs through every reset.
 A retrain in progress at a monitor reset goes on. A core reset abandons it
 and loses every header in the block.
