@@ -1,0 +1,37 @@
+include = "signoff/mrc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/mrc/base/1_synth.v"
+odb = "build/flow/results/asap7/mrc/base/6_final.odb"
+gds = "build/flow/results/asap7/mrc/base/6_final.gds"
+
+# Hold rings
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "build/views/fakeregfile_128x64_ss.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64_ff.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+# Trim tables
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { slow = "build/views/fakeram7_128x64_ss.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64_ff.lib" }
+model = ["macros/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/scan_ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/scan_ports.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
