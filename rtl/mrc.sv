@@ -135,19 +135,19 @@ module mrc
   logic [NUM_SEQ-1:0]        seq_trim_write;
   logic [NUM_SEQ-1:0][6:0]   seq_trim_addr;
   logic [NUM_SEQ-1:0][63:0]  seq_trim_wdata;
-  logic [NUM_SEQ-1:0][7:0]   seq_discard_start;
-  logic [NUM_SEQ-1:0][7:0]   seq_discard_end;
+  logic [7:0]               seq_discard_start [NUM_SEQ];
+  logic [7:0]               seq_discard_end [NUM_SEQ];
   logic [NUM_SEQ-1:0]        seq_beat_valid;
   logic [NUM_SEQ-1:0][15:0]  seq_beat_data;
   logic [NUM_SEQ-1:0]        seq_notice_post;
   logic [NUM_SEQ-1:0][3:0]   seq_notice_kind;
-  logic [NUM_SEQ-1:0][2:0]   seq_notice_rank;
+  logic [2:0]               seq_notice_rank [NUM_SEQ];
   logic [NUM_SEQ-1:0]        seq_trim_grant;
   logic [NUM_SEQ-1:0]        seq_trim_rvalid;
   logic [NUM_SEQ-1:0][63:0]  seq_trim_rdata;
 
   // A sequencer serves one subchannel while it is active
-  logic [NUM_SEQ-1:0][3:0] seq_on;
+  logic [3:0] seq_on [NUM_SEQ];
 
   for (genvar seq = 0; seq < NUM_SEQ; seq++) begin : g_seq_on
     for (genvar sub = 0; sub < 4; sub++) begin : g_sub

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/mrc/base/1_synth.v"
+synth = "build/flow/results/asap7/mrc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/mrc/base/6_final.odb"
 gds = "build/flow/results/asap7/mrc/base/6_final.gds"
 
@@ -11,14 +11,14 @@ gds = "build/flow/results/asap7/mrc/base/6_final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { slow = "build/views/fakeregfile_128x64_ss.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64_ff.lib" }
+lib = { slow = "build/views/fakeregfile_128x64_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64_fast.lib" }
 model = ["macros/fakeregfile_128x64.sv"]
 
 # Trim tables
 [[macro]]
 name = "fakeram7_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
-lib = { slow = "build/views/fakeram7_128x64_ss.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64_ff.lib" }
+lib = { slow = "build/views/fakeram7_128x64_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64_fast.lib" }
 model = ["macros/fakeram7_128x64.sv"]
 
 [[mode]]
