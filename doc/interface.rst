@@ -426,7 +426,8 @@ acceptance whenever the controllers meet the ready rule below and no
 deferral or reset intervenes. The number of ranks held at one time is at
 most ``NUM_SEQ``, and two ranks of one subchannel are never held at once.
 
-If all ranks are due, each is served in turn. A rank that defers does not
+If all ranks are due, each is served in turn, and the two ranks of a
+subchannel alternate. A rank that defers does not
 delay the others: the next assignment goes to the next due rank after it.
 
 Order and outcome where requests meet

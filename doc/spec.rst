@@ -265,7 +265,10 @@ its retrain interval has run out. The scheduler assigns a candidate to a
 free sequencer, at most one per cycle, provided no sequencer is working on
 the same subchannel, because the two ranks of a subchannel share the update
 lane and the trim port. Candidates are served in rotation, starting after
-the rank that was last assigned.
+the rank that was last assigned. When both ranks of a subchannel are due, the
+one that was not assigned last goes first. The rotation alone would reach the
+even rank of a subchannel first every time round, and while that rank waits
+for its refresh the odd rank is skipped, so an odd rank could be starved.
 
 .. list-table::
    :header-rows: 1

@@ -114,11 +114,22 @@ module mrc_retrain_scheduler #(
   logic               decide;
   logic               unit_enable;
 
+  logic [7:0] ready_rank;
+  logic [3:0] sibling_turn;
+
   always_comb
     for (int rank = 0; rank < 8; rank++)
-      candidate[rank] = (drift[rank] || interval_due[rank])
-                        && !subchannel_busy[rank / 2]
-                        && !rank_finishing[rank];
+      ready_rank[rank] = (drift[rank] || interval_due[rank])
+                         && !subchannel_busy[rank / 2]
+                         && !rank_finishing[rank];
+
+  // When both ranks of a subchannel are due, the one that was not assigned last
+  // goes first. Without this the rotation reaches the even rank first every time
+  // round, and the odd rank of a busy subchannel was never served.
+  always_comb
+    for (int rank = 0; rank < 8; rank++)
+      candidate[rank] = ready_rank[rank]
+                        && !(ready_rank[rank ^ 1] && sibling_turn[rank / 2] != rank[0]);
 
   always_comb begin
     chosen_rank  = '0;
@@ -172,6 +183,12 @@ module mrc_retrain_scheduler #(
       if (decide)
         assign_rank <= chosen_rank;
     end
+
+  always_ff @(posedge gated_clk)
+    if (rst)
+      sibling_turn <= '0;
+    else if (decide)
+      sibling_turn[chosen_rank[2:1]] <= !chosen_rank[0];
 
   always_ff @(posedge gated_clk)
     for (int seq = 0; seq < NUM_SEQ; seq++)

@@ -1,0 +1,2387 @@
+// Self-checking top-level testbench of mrc, written from the MRC interface specification
+`timescale 1ns/1ps
+
+module mrc_tb;
+
+  localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+  localparam int REF_LEN = 236;
+  localparam int FOLD_LAG = 40;
+  localparam int WORKLOAD_WINDOW = 20000;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RULE = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_LOW = 3;
+  localparam int READY_ALTERNATE = 4;
+
+  localparam int BEAT_NORMAL = 0;
+  localparam int BEAT_DISCARD = 1;
+  localparam int BEAT_UNCERTAIN = 2;
+
+  localparam int SET_INTERVAL = 3;
+  localparam int SET_THRESHOLD = 4;
+
+  typedef struct {
+    logic [63:0] data;
+    longint      t_acc;
+    longint      t_seen;
+    longint      t_pop;
+    int          cls;
+  } request_t;
+
+  typedef struct {
+    longint t_acc;
+    int     rank;
+    int     latency;
+    bit     basic;
+    bit     probe;
+  } latency_t;
+
+  typedef struct {
+    longint edge_seen;
+    bit     judged;
+    bit     must_pass;
+    bit     must_defer;
+    int     outcome;
+    string  reason;
+  } rise_t;
+
+  typedef struct {
+    longint rise;
+    longint first;
+    longint last;
+    bit     running;
+    bit     abandoned;
+  } retrain_t;
+
+  typedef struct {
+    longint t;
+    int     rc;
+    int     ra;
+    int     rn;
+    int     wc;
+    int     wa;
+    int     wn;
+  } word_state_t;
+
+  typedef struct {
+    longint      t;
+    logic [15:0] d;
+    int          cls;
+  } beat_t;
+
+  typedef struct {
+    longint t;
+    bit     sure;
+  } discard_t;
+
+  typedef struct {
+    int     lane;
+    longint seen;
+    longint band;
+    int     discards;
+    int     drops;
+  } notice_check_t;
+
+  typedef struct {
+    int               lane;
+    int               rank;
+    longint           rise;
+    longint           last;
+    logic [79:0][7:0] codes;
+  } stream_t;
+
+  typedef struct {
+    longint t;
+    int     v;
+  } setting_t;
+
+  // Run control
+  string       test_name;
+  bit          trace_on;
+  real         core_period;
+  longint      cycle_budget;
+  int          errors;
+  bit          finished;
+  int unsigned rng_state;
+  longint      cycle;
+
+  // Ports
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        hdr_valid;
+  logic [63:0] hdr_data;
+  logic        hdr_ready;
+  logic [7:0]  ref_active;
+  logic [3:0]  rel_valid;
+  logic [63:0] rel_data [4];
+  logic [3:0]  rel_ready;
+  logic [3:0]  mon_clk;
+  logic [3:0]  mon_rst_n;
+  logic [3:0]  mon_valid;
+  logic [15:0] mon_data [4];
+  logic [3:0]  upd_clk;
+  logic [3:0]  upd_valid;
+  logic [15:0] upd_data [4];
+  logic        scan_en;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
+
+  mrc dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .hdr_valid  (hdr_valid),
+    .hdr_data   (hdr_data),
+    .hdr_ready  (hdr_ready),
+    .ref_active (ref_active),
+    .rel0_valid (rel_valid[0]),
+    .rel0_data  (rel_data[0]),
+    .rel0_ready (rel_ready[0]),
+    .rel1_valid (rel_valid[1]),
+    .rel1_data  (rel_data[1]),
+    .rel1_ready (rel_ready[1]),
+    .rel2_valid (rel_valid[2]),
+    .rel2_data  (rel_data[2]),
+    .rel2_ready (rel_ready[2]),
+    .rel3_valid (rel_valid[3]),
+    .rel3_data  (rel_data[3]),
+    .rel3_ready (rel_ready[3]),
+    .mon_clk0   (mon_clk[0]),
+    .mon_clk1   (mon_clk[1]),
+    .mon_clk2   (mon_clk[2]),
+    .mon_clk3   (mon_clk[3]),
+    .mon_rst_n0 (mon_rst_n[0]),
+    .mon_rst_n1 (mon_rst_n[1]),
+    .mon_rst_n2 (mon_rst_n[2]),
+    .mon_rst_n3 (mon_rst_n[3]),
+    .mon_valid0 (mon_valid[0]),
+    .mon_valid1 (mon_valid[1]),
+    .mon_valid2 (mon_valid[2]),
+    .mon_valid3 (mon_valid[3]),
+    .mon_data0  (mon_data[0]),
+    .mon_data1  (mon_data[1]),
+    .mon_data2  (mon_data[2]),
+    .mon_data3  (mon_data[3]),
+    .upd_clk0   (upd_clk[0]),
+    .upd_clk1   (upd_clk[1]),
+    .upd_clk2   (upd_clk[2]),
+    .upd_clk3   (upd_clk[3]),
+    .upd_valid0 (upd_valid[0]),
+    .upd_valid1 (upd_valid[1]),
+    .upd_valid2 (upd_valid[2]),
+    .upd_valid3 (upd_valid[3]),
+    .upd_data0  (upd_data[0]),
+    .upd_data1  (upd_data[1]),
+    .upd_data2  (upd_data[2]),
+    .upd_data3  (upd_data[3]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Reset state
+  int     rst_phase;
+  longint rst_assert_edge;
+  longint core_rel_edge;
+
+  // Host
+  bit          offer_valid;
+  bit          offer_random;
+  logic [63:0] offer_data;
+  bit          host_taken;
+  logic [63:0] cfg_queue [$];
+  logic [63:0] header_queue [$];
+  int          gen_rate;
+  int          gen_weight [8];
+  int          gen_mix [3];
+  int          withdraw_pct;
+  int unsigned tag_counter;
+
+  // Release ports
+  int     ready_mode [4];
+  int     ready_low_pct [4];
+  int     ready_stall [4];
+
+  // Refresh
+  longint     ref_start [8];
+  longint     ref_prev [8];
+  longint     ref_period [8];
+  logic [7:0] ref_sampled;
+
+  // Monitor lanes
+  logic [15:0] beat_queue [4][$];
+  int          lane_rate [4];
+  bit          lane_overrun [4];
+  bit          rand_rank_on [8];
+  int          bias [8][2];
+  int          noise [4];
+  bit          lane_sent_last [4];
+  int          overrun_sent [4];
+  longint      overrun_end [4];
+  int          mon_edges_since_release [4];
+  longint      mon_assert_time [4][$];
+
+  // Scoreboard
+  request_t    rq [8][$];
+  request_t    popped [8][$];
+  latency_t    lat_rec [$];
+  longint      rank_last_seen [8];
+  bit          pin_busy [4];
+  logic [63:0] pin_data [4];
+  longint      last_ready_low [4];
+  longint      last_rule_break [4];
+  bit          prev_low_valid [4];
+  logic [63:0] low_history [4];
+  rise_t       rises [8][$];
+  retrain_t    retr [8][$];
+  int          done_pending [8];
+  longint      stream_last [8];
+  int          retrain_count [8];
+  int          deferral_count [8];
+  int          done_count [8];
+  longint      hold_from [8];
+  longint      hold_to [8];
+  longint      recent_seen [8][$];
+  int          full_run [8];
+
+  // Trim model
+  // Arrays of queues are sized to powers of two: Verilator 5.046 mis-indexes
+  // the other sizes and pushes every element onto one queue.
+  word_state_t   whist [512][$];
+  bit            wunknown [320];
+  bit            flag_set [8];
+  bit            flag_maybe [8];
+  longint        flag_time [8];
+  longint        maybe_time [8];
+  longint        last_commit [8];
+  longint        code_window_end [8];
+  setting_t      settings [8][$];
+  beat_t         lane_q [4][$];
+  discard_t      disc_ev [4][$];
+  notice_check_t notice_q [$];
+  longint        notice_prev_seen [4];
+  longint        notice_prev_band [4];
+  int            drops_reported [4];
+  stream_t       stream_q [$];
+  int            codes_checked;
+  int            core_resets;
+
+  // Update lanes
+  bit               strm_on [4];
+  bit               strm_ignore [4];
+  int               strm_idx [4];
+  int               strm_rank [4];
+  longint           strm_rise [4];
+  logic [79:0][7:0] strm_codes [4];
+  bit               upd_prev_valid [4];
+  int               upd_since_assert [4];
+  longint           upd_last_edge [4];
+  longint           upd_edges [4];
+  bit               upd_stop_reported [4];
+  bit               upd_phase_pending [4];
+  int               upd_parity [4];
+
+  // Statistics
+  longint win_lo;
+  longint win_hi;
+  real    win_lo_ns;
+  real    win_hi_ns;
+  longint accepted_in_window;
+  longint accepted_total;
+  bit     hdr_ready_fell;
+  bit     hdr_ready_rose;
+  logic   hdr_ready_q;
+  bit     watch_ready_low;
+  bit     ready_low_seen;
+
+  // ------------------------------------------------------------------
+  // Utilities
+
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int urange(int lo, int hi);
+    int unsigned span;
+    span = int'(hi - lo + 1);
+    return lo + int'(rand32() % span);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR cycle %0d: %s", cycle, msg);
+  endfunction
+
+  function automatic int class_of(logic [3:0] op);
+    if (op <= 4'h7)
+      return 0;
+    if (op <= 4'hb)
+      return 1;
+    return 2;
+  endfunction
+
+  function automatic int rank_of(logic [63:0] d);
+    return 2 * int'(d[7:6]) + int'(d[8]);
+  endfunction
+
+  function automatic longint max_l(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int fold(int acc, int e);
+    int next;
+    next = acc - (acc >>> 2) + e;
+    return int'(shortint'(next));
+  endfunction
+
+  function automatic int new_code(int code, int acc);
+    int c;
+    c = code + ((acc + 32) >>> 6);
+    if (c < 0)
+      c = 0;
+    if (c > 255)
+      c = 255;
+    return c;
+  endfunction
+
+  function automatic real mon_phase(int k);
+    case (k)
+      0: return 0.3;
+      1: return 0.7;
+      2: return 1.1;
+      default: return 1.9;
+    endcase
+  endfunction
+
+  // Configuration history
+  function automatic void settings_default();
+    for (int i = 0; i < 6; i++)
+      settings[i].delete();
+    for (int c = 0; c < 3; c++)
+      settings[c].push_back('{cycle, 1023});
+    settings[SET_INTERVAL].push_back('{cycle, 0});
+    settings[SET_THRESHOLD].push_back('{cycle, 128});
+    settings[SET_THRESHOLD + 1].push_back('{cycle, 128});
+  endfunction
+
+  function automatic int setting_at(int which, longint t);
+    int v;
+    v = settings[which][0].v;
+    for (int i = 0; i < settings[which].size(); i++)
+      if (settings[which][i].t <= t)
+        v = settings[which][i].v;
+    return v;
+  endfunction
+
+  function automatic int setting_max(int which, longint t0, longint t1);
+    int v;
+    v = setting_at(which, t0);
+    for (int i = 0; i < settings[which].size(); i++)
+      if (settings[which][i].t > t0 && settings[which][i].t <= t1 && settings[which][i].v > v)
+        v = settings[which][i].v;
+    return v;
+  endfunction
+
+  function automatic int setting_min(int which, longint t0, longint t1);
+    int v;
+    v = setting_at(which, t0);
+    for (int i = 0; i < settings[which].size(); i++)
+      if (settings[which][i].t > t0 && settings[which][i].t <= t1 && settings[which][i].v < v)
+        v = settings[which][i].v;
+    return v;
+  endfunction
+
+  function automatic void apply_config(logic [63:0] d);
+    int number;
+    number = int'(d[59:56]);
+    case (number)
+      0, 1:
+        settings[SET_THRESHOLD + number].push_back('{cycle + 2, int'(d[15:0])});
+      2:
+        settings[SET_INTERVAL].push_back('{cycle + 2, int'(d[15:0])});
+      3, 4, 5:
+        settings[number - 3].push_back('{cycle + 2, int'(d[9:0])});
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] config_packet(int number, int value);
+    logic [63:0] d;
+    logic [31:0] upper;
+    logic [31:0] lower;
+    upper = rand32();
+    lower = rand32();
+    d = {upper, lower};
+    d[63:60] = 4'hf;
+    d[59:56] = 4'(number);
+    d[15:0] = 16'(value);
+    // Limits use bits 9:0 only, so the bits above carry noise
+    if (number >= 3 && number <= 5)
+      d[15:10] = lower[31:26];
+    return d;
+  endfunction
+
+  function automatic logic [63:0] make_header(int r, int cls, bit probe);
+    logic [3:0]  op;
+    logic [11:0] tag;
+    logic [31:0] upper;
+    logic [31:0] lower;
+    logic [63:0] d;
+    case (cls)
+      0: op = 4'(urange(0, 7));
+      1: op = 4'(urange(8, 11));
+      default: op = 4'(urange(12, 14));
+    endcase
+    if (probe)
+      tag = {4'he, tag_counter[7:0]};
+    else
+      tag = 12'(tag_counter % 32'he00);
+    tag_counter++;
+    upper = rand32();
+    lower = rand32();
+    d = {op, tag, upper[15:0], lower};
+    d[7:6] = 2'(r >> 1);
+    d[8] = 1'(r & 1);
+    return d;
+  endfunction
+
+  function automatic logic [63:0] random_header();
+    int total;
+    int pick;
+    int r;
+    int cls;
+    total = 0;
+    for (int i = 0; i < 8; i++)
+      total += gen_weight[i];
+    pick = urange(0, total - 1);
+    r = 0;
+    while (pick >= gen_weight[r]) begin
+      pick -= gen_weight[r];
+      r++;
+    end
+    pick = urange(0, gen_mix[0] + gen_mix[1] + gen_mix[2] - 1);
+    cls = (pick < gen_mix[0]) ? 0 : (pick < gen_mix[0] + gen_mix[1]) ? 1 : 2;
+    return make_header(r, cls, 1'b0);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reset of the expected state
+
+  function automatic void model_reset();
+    word_state_t init;
+    init = '{cycle, 128, 0, 0, 128, 0, 0};
+    for (int w = 0; w < 320; w++) begin
+      whist[w].delete();
+      whist[w].push_back(init);
+      wunknown[w] = 1'b0;
+    end
+    for (int r = 0; r < 8; r++) begin
+      flag_set[r] = 1'b0;
+      flag_maybe[r] = 1'b0;
+      flag_time[r] = NEVER;
+      maybe_time[r] = NEVER;
+      last_commit[r] = cycle;
+      code_window_end[r] = -1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      lane_q[k].delete();
+      disc_ev[k].delete();
+      notice_prev_seen[k] = cycle;
+      notice_prev_band[k] = cycle;
+      drops_reported[k] = 0;
+      overrun_sent[k] = 0;
+    end
+    notice_q.delete();
+    stream_q.delete();
+    settings_default();
+  endfunction
+
+  function automatic void scoreboard_reset();
+    for (int r = 0; r < 8; r++) begin
+      rq[r].delete();
+      popped[r].delete();
+      rises[r].delete();
+      recent_seen[r].delete();
+      rank_last_seen[r] = -1000;
+      done_pending[r] = 0;
+      hold_from[r] = NEVER;
+      hold_to[r] = NEVER;
+      full_run[r] = 0;
+      for (int i = 0; i < retr[r].size(); i++)
+        if (retr[r][i].running) begin
+          retr[r][i].running = 1'b0;
+          retr[r][i].abandoned = 1'b1;
+          retr[r][i].last = cycle;
+        end
+    end
+    for (int k = 0; k < 4; k++)
+      pin_busy[k] = 1'b0;
+    model_reset();
+  endfunction
+
+  function automatic void core_assert_bookkeeping();
+    if (trace_on)
+      $display("TRACE %0d RST CORE 1", cycle);
+    rst_phase = 1;
+    rst_assert_edge = cycle;
+    core_resets++;
+    core_rel_edge = NEVER;
+    for (int k = 0; k < 4; k++) begin
+      upd_since_assert[k] = 0;
+      if (strm_on[k])
+        strm_ignore[k] = 1'b1;
+      strm_on[k] = 1'b0;
+    end
+  endfunction
+
+  function automatic void core_release_bookkeeping();
+    if (trace_on)
+      $display("TRACE %0d RST CORE 0", cycle);
+    if (rst_phase == 1)
+      scoreboard_reset();
+    rst_phase = 3;
+    core_rel_edge = cycle;
+    for (int r = 0; r < 8; r++)
+      last_commit[r] = cycle;
+    for (int k = 0; k < 4; k++) begin
+      upd_phase_pending[k] = 1'b1;
+      notice_prev_seen[k] = cycle;
+      notice_prev_band[k] = cycle;
+    end
+  endfunction
+
+  function automatic void mon_assert_bookkeeping(int k);
+    if (trace_on)
+      $display("TRACE %0d RST MON %0d 1", cycle, k);
+    mon_assert_time[k].push_back(cycle);
+  endfunction
+
+  function automatic void mon_release_bookkeeping(int k);
+    if (trace_on)
+      $display("TRACE %0d RST MON %0d 0", cycle, k);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Trim table model
+
+  function automatic void set_maybe(int r, longint t);
+    if (!flag_maybe[r])
+      maybe_time[r] = t;
+    flag_maybe[r] = 1'b1;
+  endfunction
+
+  function automatic void fold_beat(int k, beat_t b);
+    int          dir;
+    int          rank_bit;
+    int          bit_index;
+    int          e;
+    int          r;
+    int          w;
+    bit          uncertain;
+    word_state_t s;
+    int          threshold;
+    bit          drift;
+
+    dir = int'(b.d[15]);
+    rank_bit = int'(b.d[14]);
+    bit_index = int'(b.d[13:8]);
+    e = int'($signed(b.d[7:0]));
+    r = 2 * k + rank_bit;
+    w = r * 40 + bit_index;
+
+    if (b.cls == BEAT_DISCARD)
+      return;
+    uncertain = (b.cls == BEAT_UNCERTAIN);
+    for (int i = 0; i < mon_assert_time[k].size(); i++)
+      if (mon_assert_time[k][i] >= b.t && mon_assert_time[k][i] <= b.t + 16)
+        uncertain = 1'b1;
+
+    // Discard window of a retrain that went ahead
+    for (int i = retr[r].size() - 1; i >= 0; i--) begin
+      longint rise;
+      longint last;
+      if (retr[r][i].abandoned)
+        continue;
+      rise = retr[r][i].rise;
+      last = retr[r][i].running ? NEVER - 1000 : retr[r][i].last;
+      if (b.t >= rise - 14 && b.t < last + 200) begin
+        if (b.t >= rise + 20 && b.t <= last + 10 && bit_index <= 39 && !uncertain) begin
+          disc_ev[k].push_back('{b.t, 1'b1});
+        end else begin
+          disc_ev[k].push_back('{b.t, 1'b0});
+          if (bit_index <= 39 && !(b.t >= rise + 20 && b.t <= last + 10)) begin
+            wunknown[w] = 1'b1;
+            set_maybe(r, b.t);
+          end
+        end
+        return;
+      end
+    end
+
+    if (bit_index > 39)
+      return;
+    if (uncertain) begin
+      wunknown[w] = 1'b1;
+      set_maybe(r, b.t);
+      return;
+    end
+
+    s = whist[w][$];
+    s.t = b.t;
+    threshold = setting_at(SET_THRESHOLD + dir, b.t + 8);
+    if (dir == 0) begin
+      s.ra = fold(s.ra, e);
+      s.rn = (s.rn < 255) ? s.rn + 1 : 255;
+      drift = ((s.ra < 0 ? -s.ra : s.ra) >= threshold) && s.rn >= 4;
+    end else begin
+      s.wa = fold(s.wa, e);
+      s.wn = (s.wn < 255) ? s.wn + 1 : 255;
+      drift = ((s.wa < 0 ? -s.wa : s.wa) >= threshold) && s.wn >= 4;
+    end
+    whist[w].push_back(s);
+    if (wunknown[w])
+      set_maybe(r, b.t);
+    else if (drift && !flag_set[r]) begin
+      flag_set[r] = 1'b1;
+      flag_time[r] = b.t;
+    end
+  endfunction
+
+  function automatic bit interval_due(int r, longint e);
+    longint points [$];
+    bit     due;
+    due = 1'b0;
+    points.push_back(e - 1500);
+    for (int i = 0; i < settings[SET_INTERVAL].size(); i++)
+      if (settings[SET_INTERVAL][i].t > e - 1500 && settings[SET_INTERVAL][i].t <= e)
+        points.push_back(settings[SET_INTERVAL][i].t);
+    for (int i = 0; i < points.size(); i++) begin
+      longint seg_end;
+      int     v;
+      seg_end = (i + 1 < points.size()) ? points[i + 1] : e;
+      v = setting_at(SET_INTERVAL, points[i]);
+      if (v > 0 && seg_end - last_commit[r] >= longint'(v) * 1024 - 16)
+        due = 1'b1;
+    end
+    return due;
+  endfunction
+
+  function automatic void process_stream(stream_t s);
+    int     r;
+    bit     by_interval;
+    longint t_low;
+    longint t_high;
+    word_state_t committed;
+
+    r = s.rank;
+    by_interval = interval_due(r, s.rise);
+    if (!(flag_set[r] && flag_time[r] < s.rise) && !flag_maybe[r] && !by_interval)
+      fail($sformatf("rank %0d was retrained at cycle %0d although neither drifted nor due by interval", r, s.rise));
+
+    // The prefetch follows the first fold that can have set the drift flag
+    t_low = NEVER;
+    if (flag_set[r])
+      t_low = flag_time[r];
+    if (flag_maybe[r] && maybe_time[r] < t_low)
+      t_low = maybe_time[r];
+    if (by_interval || t_low == NEVER)
+      t_low = (last_commit[r] < t_low) ? last_commit[r] : t_low;
+    t_high = (code_window_end[r] >= 0) ? code_window_end[r] : s.rise;
+    t_high = max_l(t_high, t_low);
+    code_window_end[r] = -1;
+
+    for (int b = 0; b < 40; b++) begin
+      int w;
+      int i0;
+      bit matched;
+      int want_read;
+      int want_write;
+      w = r * 40 + b;
+      if (wunknown[w])
+        continue;
+      i0 = 0;
+      for (int i = 0; i < whist[w].size(); i++)
+        if (whist[w][i].t <= t_low)
+          i0 = i;
+      matched = 1'b0;
+      want_read = 0;
+      want_write = 0;
+      for (int i = i0; i < whist[w].size(); i++) begin
+        if (i > i0 && whist[w][i].t > t_high)
+          break;
+        want_read = new_code(whist[w][i].rc, whist[w][i].ra);
+        want_write = new_code(whist[w][i].wc, whist[w][i].wa);
+        if (want_read == int'(s.codes[2 * b]) && want_write == int'(s.codes[2 * b + 1]))
+          matched = 1'b1;
+      end
+      codes_checked++;
+      if (!matched)
+        fail($sformatf("retrain of rank %0d (refresh at %0d): bit %0d codes read %0d write %0d, expected read %0d write %0d",
+                       r, s.rise, b, s.codes[2 * b], s.codes[2 * b + 1], want_read, want_write));
+    end
+
+    // Commit: new codes with cleared filters
+    for (int b = 0; b < 40; b++) begin
+      int w;
+      w = r * 40 + b;
+      committed = '{s.last, int'(s.codes[2 * b]), 0, 0, int'(s.codes[2 * b + 1]), 0, 0};
+      whist[w].delete();
+      whist[w].push_back(committed);
+      wunknown[w] = 1'b0;
+    end
+    flag_set[r] = 1'b0;
+    flag_maybe[r] = 1'b0;
+    flag_time[r] = NEVER;
+    maybe_time[r] = NEVER;
+    last_commit[r] = s.last;
+  endfunction
+
+  function automatic void process_notice(notice_check_t n);
+    int lo;
+    int hi;
+    int k;
+    k = n.lane;
+    lo = 0;
+    hi = 0;
+    for (int i = 0; i < disc_ev[k].size(); i++) begin
+      if (disc_ev[k][i].sure && disc_ev[k][i].t > notice_prev_seen[k] && disc_ev[k][i].t < n.band)
+        lo++;
+      if (disc_ev[k][i].t >= notice_prev_band[k] && disc_ev[k][i].t <= n.seen)
+        hi++;
+    end
+    if (n.discards < lo || n.discards > hi)
+      fail($sformatf("notice on port %0d at %0d reports %0d discarded beats, expected %0d to %0d", k, n.seen, n.discards, lo, hi));
+    drops_reported[k] += n.drops;
+    if (drops_reported[k] > overrun_sent[k])
+      fail($sformatf("notice on port %0d at %0d reports %0d dropped beats in all, but the lane never broke its rate that often", k, n.seen, drops_reported[k]));
+    notice_prev_seen[k] = n.seen;
+    notice_prev_band[k] = n.band;
+    while (disc_ev[k].size() > 0 && disc_ev[k][0].t < n.band)
+      void'(disc_ev[k].pop_front());
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Defer decision bounds
+
+  function automatic void judge_rise(int r);
+    longint e;
+    int     n_lo;
+    int     n_hi;
+    longint age_lo [3];
+    longint age_hi [3];
+    bit     pass;
+    bit     defer;
+    string  reason;
+    request_t entries [$];
+
+    e = rises[r][$].edge_seen;
+    n_lo = 0;
+    n_hi = 0;
+    for (int c = 0; c < 3; c++) begin
+      age_lo[c] = -1;
+      age_hi[c] = -1;
+    end
+    for (int i = 0; i < popped[r].size(); i++)
+      entries.push_back(popped[r][i]);
+    for (int i = 0; i < rq[r].size(); i++)
+      entries.push_back(rq[r][i]);
+    foreach (entries[i]) begin
+      longint ta;
+      longint ts;
+      int     c;
+      ta = entries[i].t_acc;
+      ts = (entries[i].t_seen < 0) ? NEVER : entries[i].t_seen;
+      c = entries[i].cls;
+      if (ta <= e - 6 && ts > e + 5) begin
+        n_lo++;
+        age_lo[c] = max_l(age_lo[c], e - 1 - ta);
+      end
+      if (ta <= e && ts > e - 1) begin
+        n_hi++;
+        age_hi[c] = max_l(age_hi[c], e + 3 - ta);
+      end
+    end
+
+    pass = 1'b1;
+    defer = 1'b0;
+    reason = "";
+    for (int c = 0; c < 3; c++) begin
+      int     limit_lo;
+      int     limit_hi;
+      longint bound_lo;
+      longint bound_hi;
+      limit_lo = setting_min(c, e - 8, e + 3);
+      limit_hi = setting_max(c, e - 8, e + 3);
+      bound_lo = (age_lo[c] < 0) ? 0 : age_lo[c];
+      bound_hi = (age_hi[c] < 0) ? 0 : age_hi[c] + 70;
+      if (!(limit_lo >= 700 && age_hi[c] < 440 && bound_hi + 166 + 4 * n_hi + 8 <= limit_lo))
+        pass = 1'b0;
+      if (limit_hi < 700 || age_lo[c] >= 530 || bound_lo + 166 + 4 * n_lo + 8 > limit_hi) begin
+        defer = 1'b1;
+        reason = $sformatf("class %0d: limit %0d, oldest age at least %0d, at least %0d entries", c, limit_hi, age_lo[c], n_lo);
+      end
+    end
+    rises[r][$].judged = 1'b1;
+    rises[r][$].must_pass = pass;
+    rises[r][$].must_defer = defer;
+    rises[r][$].reason = reason;
+    if (rises[r][$].outcome == 2 && pass)
+      fail($sformatf("rank %0d deferred at the refresh of cycle %0d although every class passes (at most %0d entries)", r, e, n_hi));
+    if (rises[r][$].outcome == 1 && defer)
+      fail($sformatf("rank %0d was retrained at the refresh of cycle %0d although it had to defer (%s)", r, e, reason));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core clock observations
+
+  function automatic void accept_header(logic [63:0] d);
+    request_t q;
+    host_taken = 1'b1;
+    accepted_total++;
+    if (cycle > win_lo && cycle <= win_hi)
+      accepted_in_window++;
+    if (trace_on)
+      $display("TRACE %0d HDR %016h", cycle, d);
+    if (d[63:60] == 4'hf) begin
+      apply_config(d);
+    end else begin
+      q.data = d;
+      q.t_acc = cycle;
+      q.t_seen = -1;
+      q.t_pop = -1;
+      q.cls = class_of(d[63:60]);
+      rq[rank_of(d)].push_back(q);
+    end
+  endfunction
+
+  function automatic void notice_seen(int k, logic [63:0] d);
+    int     kind;
+    int     sub;
+    int     r;
+    longint created;
+    int     lows;
+    longint band;
+
+    kind = int'(d[59:56]);
+    sub = int'(d[55:54]);
+    r = 2 * sub + int'(d[53]);
+    if (kind != 1 && kind != 2) begin
+      fail($sformatf("port %0d offered %016h: opcode 0xF but not a notice (a configuration packet must never be forwarded)", k, d));
+      return;
+    end
+    if (sub != k)
+      fail($sformatf("notice %016h for subchannel %0d on port %0d", d, sub, k));
+    if (d[52:40] != 0 || d[15:0] != 0)
+      fail($sformatf("notice %016h has nonzero reserved bits", d));
+
+    created = cycle;
+    if (kind == 2) begin
+      if (rises[r].size() == 0 || rises[r][$].outcome != 0) begin
+        fail($sformatf("deferral notice for rank %0d without a refresh start that it answers", r));
+      end else begin
+        rises[r][$].outcome = 2;
+        deferral_count[r]++;
+        created = rises[r][$].edge_seen;
+        if (rises[r][$].judged && rises[r][$].must_pass)
+          fail($sformatf("rank %0d deferred at the refresh of cycle %0d although every class passes", r, created));
+        if (cycle < created + 3)
+          fail($sformatf("deferral notice of rank %0d before its defer check", r));
+        if (last_ready_low[k] < created && cycle > created + 30)
+          fail($sformatf("deferral notice of rank %0d reached port %0d %0d cycles after the refresh start", r, k, cycle - created));
+      end
+    end else begin
+      if (done_pending[r] == 0) begin
+        fail($sformatf("done notice for rank %0d without a completed update stream", r));
+      end else begin
+        done_pending[r]--;
+        done_count[r]++;
+        created = stream_last[r];
+        if (last_ready_low[k] < created && cycle > created + 24)
+          fail($sformatf("done notice of rank %0d reached port %0d %0d cycles after the last update beat", r, k, cycle - created));
+      end
+    end
+
+    // A notice that has not waited 16 cycles takes only a cycle that no ring uses.
+    // A done notice can be posted up to 8 cycles before its last beat is sampled.
+    if (cycle < created + ((kind == 1) ? 9 : 12) && last_ready_low[k] < cycle - 4)
+      for (int r2 = 2 * k; r2 <= 2 * k + 1; r2++) begin
+        bit settled;
+        settled = !(retr[r2].size() > 0 && (retr[r2][$].running || retr[r2][$].last >= cycle - 6))
+                  && !(rises[r2].size() > 0 && rises[r2][$].edge_seen >= cycle - 12);
+        if (settled && rq[r2].size() > 0 && rq[r2][0].t_seen < 0 && rq[r2][0].t_acc <= cycle - 6)
+          fail($sformatf("notice %016h on port %0d took a cycle in which rank %0d had a header waiting since %0d", d, k, r2, rq[r2][0].t_acc));
+      end
+
+    lows = $countones(low_history[k]);
+    if (lows >= 32)
+      band = created - 12;
+    else
+      band = max_l(created - 12, cycle - 52 - 2 * lows);
+    notice_q.push_back('{k, cycle, band, int'(d[31:16]), int'(d[39:32])});
+  endfunction
+
+  function automatic void header_seen(int k, logic [63:0] d);
+    int       r;
+    int       found;
+    latency_t rec;
+
+    if (d[63:60] == 4'hf) begin
+      notice_seen(k, d);
+      return;
+    end
+    r = rank_of(d);
+    if (int'(d[7:6]) != k)
+      fail($sformatf("header %016h for subchannel %0d offered on port %0d", d, d[7:6], k));
+    found = -1;
+    for (int i = 0; i < rq[r].size(); i++)
+      if (found < 0 && rq[r][i].data === d && rq[r][i].t_seen < 0)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("port %0d offered %016h, which was never accepted or was already released", k, d));
+      return;
+    end
+    if (found != 0) begin
+      fail($sformatf("port %0d offered %016h out of order: %0d earlier headers of rank %0d are still waiting", k, d, found, r));
+      for (int i = 0; i < found; i++)
+        void'(rq[r].pop_front());
+    end
+    rq[r][0].t_seen = cycle;
+
+    rec.t_acc = rq[r][0].t_acc;
+    rec.rank = r;
+    rec.latency = int'(cycle - rq[r][0].t_acc);
+    rec.basic = (rank_last_seen[r] <= rq[r][0].t_acc + 4) && (last_ready_low[k] < rq[r][0].t_acc - 8);
+    rec.probe = (d[59:56] == 4'he);
+    lat_rec.push_back(rec);
+    rank_last_seen[r] = cycle;
+
+    if (cycle >= hold_from[r] && cycle <= hold_to[r])
+      fail($sformatf("port %0d offered a header of rank %0d during its hold", k, r));
+    recent_seen[r].push_back(cycle);
+    while (recent_seen[r].size() > 0 && recent_seen[r][0] < cycle - 40)
+      void'(recent_seen[r].pop_front());
+  endfunction
+
+  function automatic void header_taken(int k, logic [63:0] d);
+    int       r;
+    request_t q;
+    longint   latency;
+    int       limit;
+
+    if (trace_on)
+      $display("TRACE %0d REL %0d %016h", cycle, k, d);
+    if (d[63:60] == 4'hf)
+      return;
+    r = rank_of(d);
+    if (rq[r].size() == 0 || rq[r][0].data !== d)
+      return;
+    q = rq[r].pop_front();
+    q.t_pop = cycle;
+    popped[r].push_back(q);
+    latency = cycle - q.t_acc;
+    if (last_rule_break[k] < q.t_acc) begin
+      limit = setting_max(q.cls, q.t_acc - 8, cycle);
+      if (latency > limit)
+        fail($sformatf("request %016h of class %0d released after %0d cycles, over its limit of %0d", d, q.cls, latency, limit));
+    end
+  endfunction
+
+  function automatic void sample_port(int k);
+    logic        v;
+    logic        ready;
+    logic [63:0] d;
+
+    v = rel_valid[k];
+    ready = rel_ready[k];
+    d = rel_data[k];
+    low_history[k] = {low_history[k][62:0], ~ready};
+
+    if (v !== 1'b0 && v !== 1'b1) begin
+      if (rst_phase == 0)
+        fail($sformatf("rel%0d_valid is unknown", k));
+      return;
+    end
+    if (rst_phase == 1) begin
+      if (v && ready && !pin_busy[k])
+        header_seen(k, d);
+      if (v && ready)
+        header_taken(k, d);
+      pin_busy[k] = 1'b0;
+      return;
+    end
+    if (v) begin
+      if (pin_busy[k]) begin
+        if (d !== pin_data[k])
+          fail($sformatf("port %0d changed its offer from %016h to %016h before it was taken", k, pin_data[k], d));
+      end else begin
+        header_seen(k, d);
+      end
+      if (ready) begin
+        header_taken(k, d);
+        pin_busy[k] = 1'b0;
+      end else begin
+        pin_busy[k] = 1'b1;
+        pin_data[k] = d;
+      end
+    end else begin
+      if (pin_busy[k])
+        fail($sformatf("port %0d withdrew %016h before it was taken", k, pin_data[k]));
+      pin_busy[k] = 1'b0;
+    end
+
+    if (v && !ready) begin
+      if (prev_low_valid[k])
+        last_rule_break[k] = cycle;
+      prev_low_valid[k] = 1'b1;
+    end else begin
+      prev_low_valid[k] = 1'b0;
+    end
+    if (!ready)
+      last_ready_low[k] = cycle;
+  endfunction
+
+  function automatic bit hold_near(int k);
+    for (int r = 2 * k; r <= 2 * k + 1; r++) begin
+      if (rises[r].size() > 0 && rises[r][$].edge_seen >= cycle - 24)
+        return 1'b1;
+      if (retr[r].size() > 0 && (retr[r][$].running || retr[r][$].last >= cycle - 12))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_backlog(int k);
+    int backlog;
+    if (rst_phase != 0 || cycle < core_rel_edge + 30)
+      return;
+    if (last_ready_low[k] >= cycle - 4 || hold_near(k))
+      return;
+    backlog = 0;
+    for (int r = 2 * k; r <= 2 * k + 1; r++)
+      for (int i = 0; i < rq[r].size() && i < 3; i++)
+        if (rq[r][i].t_seen < 0 && rq[r][i].t_acc <= cycle - 10)
+          backlog++;
+    if (backlog >= 2 && rel_valid[k] !== 1'b1)
+      fail($sformatf("port %0d offered nothing with ready high and %0d headers waiting", k, backlog));
+  endfunction
+
+  function automatic void check_ring_full();
+    bit must_drop;
+    must_drop = 1'b0;
+    for (int r = 0; r < 8; r++) begin
+      int size;
+      int inflight;
+      int ring_lo;
+      size = rq[r].size();
+      if (size >= 120) begin
+        inflight = 0;
+        for (int i = size - 1; i >= 0 && rq[r][i].t_acc >= cycle - 4; i--)
+          inflight++;
+        ring_lo = size - inflight - ((rq[r][0].t_seen >= 0) ? 1 : 0) - 1;
+        full_run[r] = (ring_lo >= 120) ? full_run[r] + 1 : 0;
+      end else begin
+        full_run[r] = 0;
+      end
+      if (full_run[r] >= 4)
+        must_drop = 1'b1;
+    end
+    if (must_drop && rst_phase == 0 && hdr_ready === 1'b1)
+      fail("hdr_ready high while a ring holds 120 or more entries");
+  endfunction
+
+  function automatic void sample_core();
+    logic [7:0] ref_now;
+
+    cycle++;
+
+    // Core reset phases
+    if (rst_phase == 1 && cycle >= rst_assert_edge + 5) begin
+      scoreboard_reset();
+      rst_phase = 2;
+    end
+    if (rst_phase == 2) begin
+      if (hdr_ready !== 1'b0)
+        fail("hdr_ready not low during core reset");
+      for (int k = 0; k < 4; k++)
+        if (rel_valid[k] !== 1'b0)
+          fail($sformatf("rel%0d_valid not low during core reset", k));
+    end
+    if (rst_phase == 3) begin
+      if (hdr_ready === 1'b1) begin
+        rst_phase = 0;
+        hdr_ready_q = 1'b1;
+      end else if (cycle > core_rel_edge + 9) begin
+        fail("hdr_ready did not rise within 8 cycles of the core reset release");
+        rst_phase = 0;
+      end
+    end
+    if (rst_phase == 0) begin
+      if (hdr_ready !== 1'b0 && hdr_ready !== 1'b1)
+        fail("hdr_ready is unknown");
+      if (hdr_ready_q === 1'b1 && hdr_ready === 1'b0)
+        hdr_ready_fell = 1'b1;
+      if (hdr_ready_q === 1'b0 && hdr_ready === 1'b1 && hdr_ready_fell)
+        hdr_ready_rose = 1'b1;
+      if (watch_ready_low && hdr_ready !== 1'b1)
+        ready_low_seen = 1'b1;
+      hdr_ready_q = hdr_ready;
+    end
+
+    // Host
+    if (rst_phase != 2 && hdr_valid === 1'b1 && hdr_ready === 1'b1)
+      accept_header(hdr_data);
+
+    // Release ports
+    if (rst_phase != 2)
+      for (int k = 0; k < 4; k++)
+        sample_port(k);
+
+    // Refresh status
+    ref_now = ref_active;
+    if (ref_now !== ref_sampled && trace_on)
+      $display("TRACE %0d REF %02h", cycle, ref_now);
+    for (int r = 0; r < 8; r++)
+      if (ref_now[r] && !ref_sampled[r] && rst_phase != 2) begin
+        rise_t x;
+        x.edge_seen = cycle;
+        x.judged = 1'b0;
+        x.must_pass = 1'b0;
+        x.must_defer = 1'b0;
+        x.outcome = 0;
+        x.reason = "";
+        rises[r].push_back(x);
+        if (rises[r].size() > 4)
+          void'(rises[r].pop_front());
+      end
+    ref_sampled = ref_now;
+
+    for (int r = 0; r < 8; r++) begin
+      if (rises[r].size() > 0 && !rises[r][$].judged && cycle >= rises[r][$].edge_seen + 8)
+        judge_rise(r);
+      while (popped[r].size() > 0 && popped[r][0].t_pop < cycle - 30)
+        void'(popped[r].pop_front());
+    end
+
+    check_ring_full();
+    for (int k = 0; k < 4; k++)
+      check_backlog(k);
+
+    // Deferred model work
+    for (int k = 0; k < 4; k++)
+      while (lane_q[k].size() > 0 && lane_q[k][0].t <= cycle - FOLD_LAG)
+        fold_beat(k, lane_q[k].pop_front());
+    while (stream_q.size() > 0 && stream_q[0].last <= cycle - 50)
+      process_stream(stream_q.pop_front());
+    while (notice_q.size() > 0 && notice_q[0].seen <= cycle - 45)
+      process_notice(notice_q.pop_front());
+
+    // Forwarded update clocks keep running, also through resets
+    for (int k = 0; k < 4; k++)
+      if (cycle > 60 && cycle - upd_last_edge[k] > 3 && !upd_stop_reported[k]) begin
+        fail($sformatf("upd_clk%0d stopped", k));
+        upd_stop_reported[k] = 1'b1;
+      end
+
+    if (cycle == win_lo)
+      win_lo_ns = $realtime;
+    if (cycle == win_hi)
+      win_hi_ns = $realtime;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core clock drivers
+
+  function automatic void drive_core();
+    // Host
+    if (host_taken)
+      offer_valid = 1'b0;
+    host_taken = 1'b0;
+    if (offer_valid && offer_random && withdraw_pct > 0 && chance(withdraw_pct))
+      offer_valid = 1'b0;
+    if (!offer_valid) begin
+      if (cfg_queue.size() > 0) begin
+        offer_data = cfg_queue.pop_front();
+        offer_valid = 1'b1;
+        offer_random = 1'b0;
+      end else if (header_queue.size() > 0) begin
+        offer_data = header_queue.pop_front();
+        offer_valid = 1'b1;
+        offer_random = 1'b0;
+      end else if (gen_rate > 0 && chance(gen_rate)) begin
+        offer_data = random_header();
+        offer_valid = 1'b1;
+        offer_random = 1'b1;
+      end
+    end
+    hdr_valid = offer_valid;
+    if (offer_valid) begin
+      hdr_data = offer_data;
+    end else begin
+      logic [31:0] upper;
+      logic [31:0] lower;
+      upper = rand32();
+      lower = rand32();
+      hdr_data = {upper, lower};
+    end
+
+    // Release port ready
+    for (int k = 0; k < 4; k++) begin
+      logic next;
+      case (ready_mode[k])
+        READY_RULE:
+          next = (rel_ready[k] == 1'b0) ? 1'b1 : !chance(ready_low_pct[k]);
+        READY_RANDOM: begin
+          if (ready_stall[k] > 0) begin
+            ready_stall[k]--;
+            next = 1'b0;
+          end else if (chance(2)) begin
+            ready_stall[k] = urange(2, 24);
+            next = 1'b0;
+          end else begin
+            next = !chance(ready_low_pct[k]);
+          end
+        end
+        READY_LOW:
+          next = 1'b0;
+        READY_ALTERNATE:
+          next = ~rel_ready[k];
+        default:
+          next = 1'b1;
+      endcase
+      rel_ready[k] = next;
+    end
+
+    // Refresh
+    for (int r = 0; r < 8; r++) begin
+      if (ref_period[r] > 0 && cycle >= ref_start[r] + REF_LEN) begin
+        ref_prev[r] = ref_start[r];
+        ref_start[r] += ref_period[r];
+      end
+      ref_active[r] = (cycle >= ref_start[r] && cycle < ref_start[r] + REF_LEN);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    sample_core();
+    if (!finished && cycle > cycle_budget) begin
+      fail($sformatf("watchdog: run %s exceeded its budget of %0d cycles", test_name, cycle_budget));
+      finish_run();
+    end
+    #0.1;
+    drive_core();
+  end
+
+  // ------------------------------------------------------------------
+  // Monitor lanes
+
+  function automatic bit retrain_at(int r, longint s);
+    return retr[r].size() > 0 && retr[r][$].rise >= s + 1 && retr[r][$].rise <= s + 3;
+  endfunction
+
+  function automatic bit rank_quiet(int r);
+    longint starts [2];
+    if (cycle >= core_rel_edge + 118 && cycle < core_rel_edge + 160)
+      return 1'b1;
+    starts[0] = ref_start[r];
+    starts[1] = ref_prev[r];
+    for (int i = 0; i < 2; i++) begin
+      longint s;
+      s = starts[i];
+      if (s == NEVER)
+        continue;
+      if (cycle >= s - 18 && cycle < s + 28)
+        return 1'b1;
+      if (cycle >= s + 135 && cycle < s + 400 && retrain_at(r, s))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void drive_mon(int k);
+    logic [15:0] d;
+    bit          v;
+    logic [31:0] noise_word;
+    noise_word = rand32();
+    d = noise_word[15:0];
+    v = 1'b0;
+    if (lane_overrun[k]) begin
+      v = 1'b1;
+      d = {1'(urange(0, 1)), 1'b0, 6'(urange(0, 39)), 8'(urange(-3, 3))};
+      overrun_sent[k]++;
+      overrun_end[k] = cycle;
+    end else if (!lane_sent_last[k]) begin
+      if (beat_queue[k].size() > 0) begin
+        d = beat_queue[k].pop_front();
+        v = 1'b1;
+      end else if (lane_rate[k] > 0 && mon_edges_since_release[k] > 5 && chance(lane_rate[k])) begin
+        int first;
+        first = urange(0, 1);
+        for (int j = 0; j < 2 && !v; j++) begin
+          int rank_bit;
+          int r;
+          rank_bit = first ^ j;
+          r = 2 * k + rank_bit;
+          if (rand_rank_on[r] && !rank_quiet(r)) begin
+            int dir;
+            int e;
+            int bit_index;
+            dir = urange(0, 1);
+            e = bias[r][dir] + urange(-noise[k], noise[k]);
+            if (e > 127)
+              e = 127;
+            if (e < -128)
+              e = -128;
+            bit_index = urange(0, 39);
+            // Beats for bits above 39 are ignored; they stay out of retrains, where counting them is open
+            if (chance(4) && !(retr[r].size() > 0 && (retr[r][$].running || cycle < retr[r][$].last + 250)))
+              bit_index = urange(40, 63);
+            d = {1'(dir), 1'(rank_bit), 6'(bit_index), 8'(e)};
+            v = 1'b1;
+          end
+        end
+      end
+    end
+    lane_sent_last[k] = v;
+    mon_valid[k] = v;
+    mon_data[k] = d;
+  endfunction
+
+  function automatic void sample_mon(int k);
+    beat_t b;
+    if (mon_rst_n[k] !== 1'b1)
+      mon_edges_since_release[k] = 0;
+    else
+      mon_edges_since_release[k]++;
+    if (mon_valid[k] === 1'b1) begin
+      b.t = cycle;
+      b.d = mon_data[k];
+      if (trace_on)
+        $display("TRACE %0d MON %0d %04h", cycle, k, b.d);
+      if (core_rst_n !== 1'b1 || rst_phase == 1 || rst_phase == 2 || cycle <= core_rel_edge + 128)
+        b.cls = BEAT_DISCARD;
+      else if (mon_rst_n[k] !== 1'b1)
+        b.cls = BEAT_DISCARD;
+      else if (cycle <= core_rel_edge + 152 || mon_edges_since_release[k] <= 4 || cycle <= overrun_end[k] + 60)
+        b.cls = BEAT_UNCERTAIN;
+      else
+        b.cls = BEAT_NORMAL;
+      lane_q[k].push_back(b);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Update lanes
+
+  function automatic void stream_start(int k, logic [15:0] d);
+    int     r;
+    longint e;
+    retrain_t x;
+    r = 2 * k + int'(d[14]);
+    strm_on[k] = 1'b1;
+    strm_idx[k] = 0;
+    strm_rank[k] = int'(d[14]);
+    e = -1;
+    if (upd_prev_valid[k])
+      fail($sformatf("upd_valid%0d stayed high past the 80 beats of a retrain", k));
+    if (rises[r].size() == 0) begin
+      fail($sformatf("update beats for rank %0d without a refresh start", r));
+    end else begin
+      e = rises[r][$].edge_seen;
+      if (cycle < e + 2 || cycle > e + 16)
+        fail($sformatf("first update beat of rank %0d %0d cycles after its refresh start", r, cycle - e));
+      if (rises[r][$].outcome != 0)
+        fail($sformatf("second outcome for the refresh of rank %0d at cycle %0d", r, e));
+      rises[r][$].outcome = 1;
+      if (rises[r][$].judged && rises[r][$].must_defer)
+        fail($sformatf("rank %0d was retrained at the refresh of cycle %0d although it had to defer (%s)", r, e, rises[r][$].reason));
+    end
+    if (ref_active[r] !== 1'b1)
+      fail($sformatf("update beats for rank %0d outside its refresh", r));
+    strm_rise[k] = e;
+    x.rise = e;
+    x.first = cycle;
+    x.last = -1;
+    x.running = 1'b1;
+    x.abandoned = 1'b0;
+    retr[r].push_back(x);
+    hold_from[r] = e + 6;
+    hold_to[r] = e + 164;
+    for (int i = 0; i < recent_seen[r].size(); i++)
+      if (recent_seen[r][i] >= e + 6)
+        fail($sformatf("port %0d offered a header of rank %0d at cycle %0d, during its hold", k, r, recent_seen[r][i]));
+  endfunction
+
+  function automatic void stream_end(int k);
+    int      r;
+    longint  e;
+    stream_t s;
+    r = 2 * k + strm_rank[k];
+    e = strm_rise[k];
+    strm_on[k] = 1'b0;
+    if (e >= 0 && cycle > e + 174)
+      fail($sformatf("last update beat of rank %0d %0d cycles after its refresh start (at most 172)", r, cycle - e));
+    if (ref_active[r] !== 1'b1)
+      fail($sformatf("update stream of rank %0d ran past its refresh", r));
+    retr[r][$].last = cycle;
+    retr[r][$].running = 1'b0;
+    done_pending[r]++;
+    stream_last[r] = cycle;
+    retrain_count[r]++;
+    s.lane = k;
+    s.rank = r;
+    s.rise = e;
+    s.last = cycle;
+    s.codes = strm_codes[k];
+    stream_q.push_back(s);
+  endfunction
+
+  function automatic void sample_upd(int k);
+    logic        v;
+    logic [15:0] d;
+    v = upd_valid[k];
+    d = upd_data[k];
+    upd_edges[k]++;
+    upd_last_edge[k] = cycle;
+
+    // The divider is loaded with zero after each core reset, so its phase is known
+    if (rst_phase != 1 && rst_phase != 2 && upd_phase_pending[k] && cycle > core_rel_edge + 8) begin
+      int parity;
+      parity = int'((cycle - core_rel_edge) % 2);
+      if (upd_parity[k] < 0)
+        upd_parity[k] = parity;
+      else if (parity != upd_parity[k])
+        fail($sformatf("upd_clk%0d has another phase after the core reset released at %0d than after the first", k, core_rel_edge));
+      upd_phase_pending[k] = 1'b0;
+    end
+    if (v === 1'b1 && trace_on)
+      $display("TRACE %0d UPD %0d %04h", cycle, k, d);
+
+    if (rst_phase == 1 || rst_phase == 2) begin
+      upd_since_assert[k]++;
+      if (upd_since_assert[k] >= 3 && v !== 1'b0 && cycle > 20)
+        fail($sformatf("upd_valid%0d not low during core reset", k));
+      upd_prev_valid[k] = 1'b0;
+      return;
+    end
+    if (v !== 1'b0 && v !== 1'b1) begin
+      fail($sformatf("upd_valid%0d is unknown", k));
+      return;
+    end
+    if (strm_ignore[k]) begin
+      if (!v)
+        strm_ignore[k] = 1'b0;
+      else
+        fail($sformatf("update lane %0d still sends beats after the core reset", k));
+      upd_prev_valid[k] = v;
+      return;
+    end
+    if (v) begin
+      if (!strm_on[k])
+        stream_start(k, d);
+      if (int'(d[15]) != strm_idx[k] % 2 || int'(d[14]) != strm_rank[k] || int'(d[13:8]) != strm_idx[k] / 2)
+        fail($sformatf("update beat %0d of lane %0d is %04h: expected direction %0d, rank %0d, bit %0d",
+                       strm_idx[k], k, d, strm_idx[k] % 2, strm_rank[k], strm_idx[k] / 2));
+      strm_codes[k][strm_idx[k]] = d[7:0];
+      strm_idx[k]++;
+      if (strm_idx[k] == 80)
+        stream_end(k);
+    end else if (strm_on[k]) begin
+      fail($sformatf("update stream of lane %0d stopped after %0d beats", k, strm_idx[k]));
+      strm_on[k] = 1'b0;
+      retr[2 * k + strm_rank[k]][$].running = 1'b0;
+      retr[2 * k + strm_rank[k]][$].last = cycle;
+    end
+    upd_prev_valid[k] = v;
+  endfunction
+
+  // Clocks and per-lane processes
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    initial begin
+      mon_clk[k] = 1'b0;
+      #(mon_phase(k));
+      forever begin
+        mon_clk[k] = 1'b1;
+        #1.25;
+        mon_clk[k] = 1'b0;
+        #1.25;
+      end
+    end
+
+    always @(posedge mon_clk[k]) begin
+      sample_mon(k);
+      #0.1;
+      drive_mon(k);
+    end
+
+    always @(posedge upd_clk[k])
+      sample_upd(k);
+
+    // Update lane data are launched on the falling edge of upd_clk
+    always @(upd_valid[k] or upd_data[k])
+      if ($realtime > 50.0 && upd_clk[k] !== 1'b0 && rst_phase != 1 && rst_phase != 2)
+        fail($sformatf("update lane %0d changed its outputs while upd_clk%0d was high", k, k));
+  end
+
+  // ------------------------------------------------------------------
+  // End of run
+
+  function automatic void finish_run();
+    int     unheld;
+    int     worst;
+    int     worst_window;
+    int     probes;
+    int     probe_worst;
+    int     bad;
+    bit     held;
+
+    finished = 1'b1;
+    for (int r = 0; r < 8; r++) begin
+      if (rq[r].size() > 0)
+        fail($sformatf("%0d headers of rank %0d were never released, first %016h accepted at %0d",
+                       rq[r].size(), r, rq[r][0].data, rq[r][0].t_acc));
+      if (done_pending[r] > 0)
+        fail($sformatf("rank %0d: %0d retrains without a done notice", r, done_pending[r]));
+    end
+
+    unheld = 0;
+    worst = 0;
+    worst_window = 0;
+    probes = 0;
+    probe_worst = 0;
+    bad = 0;
+    foreach (lat_rec[i]) begin
+      held = 1'b0;
+      for (int j = 0; j < retr[lat_rec[i].rank].size(); j++)
+        if (lat_rec[i].t_acc + 8 >= retr[lat_rec[i].rank][j].rise && lat_rec[i].t_acc <= retr[lat_rec[i].rank][j].rise + 180)
+          held = 1'b1;
+      if (lat_rec[i].probe && lat_rec[i].basic && !held) begin
+        probes++;
+        if (lat_rec[i].latency > probe_worst)
+          probe_worst = lat_rec[i].latency;
+      end
+      if (!lat_rec[i].basic || held)
+        continue;
+      unheld++;
+      if (lat_rec[i].latency > worst)
+        worst = lat_rec[i].latency;
+      if (lat_rec[i].t_acc > win_lo && lat_rec[i].t_acc <= win_hi && lat_rec[i].latency > worst_window)
+        worst_window = lat_rec[i].latency;
+      if (lat_rec[i].latency < 5 || lat_rec[i].latency > 7) begin
+        bad++;
+        if (bad <= 5)
+          fail($sformatf("unheld request of rank %0d accepted at %0d offered after %0d cycles (5 expected, at most 7)",
+                         lat_rec[i].rank, lat_rec[i].t_acc, lat_rec[i].latency));
+      end
+    end
+
+    for (int k = 0; k < 4; k++)
+      if (2 * upd_edges[k] < cycle - 8 - 2 * core_resets || 2 * upd_edges[k] > cycle + 8)
+        fail($sformatf("upd_clk%0d made %0d rising edges in %0d core cycles", k, upd_edges[k], cycle));
+
+    $display("SUMMARY run %s: %0d cycles, %0d headers, %0d unheld (worst %0d cycles), %0d update codes checked",
+             test_name, cycle, accepted_total, unheld, worst, codes_checked);
+    for (int r = 0; r < 8; r++)
+      $display("SUMMARY rank %0d: %0d retrains, %0d deferrals, %0d done notices", r, retrain_count[r], deferral_count[r], done_count[r]);
+    if (test_name == "workload") begin
+      longint span;
+      span = win_hi - win_lo;
+      $display("FIGURE intake_headers_per_kcycle %0d", accepted_in_window * 1000 / span);
+      $display("FIGURE unheld_latency_max_cycles %0d", worst_window);
+      $display("FIGURE workload_window_start_ns %0.3f", win_lo_ns);
+      $display("FIGURE workload_window_end_ns %0.3f", win_hi_ns);
+    end
+    if (test_name == "contention") begin
+      if (probes < 20 || probe_worst < 6)
+        fail($sformatf("only %0d unheld probes, worst %0d cycles: the probes never met the backlog", probes, probe_worst));
+      $display("FIGURE contention_latency_max_cycles %0d", probe_worst);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Shared test steps
+
+  task automatic tick(int n = 1);
+    repeat (n) @(posedge core_clk);
+    #0.2;
+  endtask
+
+  task automatic wait_until(longint c);
+    while (cycle < c)
+      tick();
+  endtask
+
+  task automatic send_config(int number, int value);
+    cfg_queue.push_back(config_packet(number, value));
+  endtask
+
+  task automatic set_limits(int read_limit, int write_limit, int maint_limit);
+    send_config(3, read_limit);
+    send_config(4, write_limit);
+    send_config(5, maint_limit);
+  endtask
+
+  task automatic ref_pulse(int r, longint start);
+    ref_prev[r] = ref_start[r];
+    ref_start[r] = start;
+    ref_period[r] = 0;
+  endtask
+
+  task automatic ref_periodic(int period, int stagger, longint base);
+    for (int r = 0; r < 8; r++) begin
+      if (ref_start[r] != NEVER && ref_start[r] <= cycle)
+        ref_prev[r] = ref_start[r];
+      ref_start[r] = base + stagger * r;
+      ref_period[r] = period;
+    end
+  endtask
+
+  task automatic ref_stop();
+    for (int r = 0; r < 8; r++) begin
+      ref_period[r] = 0;
+      if (ref_start[r] > cycle)
+        ref_start[r] = NEVER;
+    end
+  endtask
+
+  task automatic lanes_background(int rate, int spread);
+    for (int k = 0; k < 4; k++) begin
+      lane_rate[k] = rate;
+      noise[k] = spread;
+    end
+    for (int r = 0; r < 8; r++) begin
+      rand_rank_on[r] = 1'b1;
+      bias[r][0] = 0;
+      bias[r][1] = 0;
+    end
+  endtask
+
+  task automatic lanes_drifting(int rate);
+    for (int k = 0; k < 4; k++) begin
+      lane_rate[k] = rate;
+      noise[k] = 8;
+    end
+    for (int r = 0; r < 8; r++) begin
+      rand_rank_on[r] = 1'b1;
+      bias[r][0] = (r % 2 == 0) ? 44 : -52;
+      bias[r][1] = (r % 3 == 0) ? -44 : 56;
+    end
+  endtask
+
+  task automatic wait_lane_idle(int k);
+    while (beat_queue[k].size() > 0)
+      tick();
+  endtask
+
+  // Three beats per filter stay below the sample count of four, so only the
+  // closing beat can set the drift flag and the prefetch sees one state.
+  task automatic drift_burst(int r, int bits);
+    int k;
+    int rank_bit;
+    int chosen [$];
+    k = r >> 1;
+    rank_bit = r & 1;
+    while (chosen.size() < bits) begin
+      int b;
+      bit dup;
+      b = urange(0, 39);
+      dup = 1'b0;
+      foreach (chosen[i])
+        if (chosen[i] == b)
+          dup = 1'b1;
+      if (!dup)
+        chosen.push_back(b);
+    end
+    for (int round = 0; round < 3; round++)
+      foreach (chosen[i])
+        for (int dir = 0; dir < 2; dir++) begin
+          int value;
+          value = (((chosen[i] + dir) % 2) == 0) ? urange(60, 100) : -urange(60, 100);
+          beat_queue[k].push_back({1'(dir), 1'(rank_bit), 6'(chosen[i]), 8'(value)});
+        end
+    beat_queue[k].push_back({1'b0, 1'(rank_bit), 6'(chosen[0]), 8'(((chosen[0] % 2) == 0) ? 100 : -100)});
+  endtask
+
+  task automatic spare_beats(int r, int count, int magnitude);
+    int k;
+    k = r >> 1;
+    for (int i = 0; i < count; i++)
+      beat_queue[k].push_back({1'(urange(0, 1)), 1'(r & 1), 6'(urange(0, 39)), 8'(urange(-magnitude, magnitude))});
+  endtask
+
+  task automatic core_reset(int length);
+    core_rst_n = 1'b0;
+    core_assert_bookkeeping();
+    tick(length);
+    core_rst_n = 1'b1;
+    core_release_bookkeeping();
+  endtask
+
+  task automatic mon_reset(int k, int length);
+    @(posedge mon_clk[k]);
+    #0.15;
+    mon_rst_n[k] = 1'b0;
+    mon_assert_bookkeeping(k);
+    repeat (length) @(posedge mon_clk[k]);
+    #0.15;
+    mon_rst_n[k] = 1'b1;
+    mon_release_bookkeeping(k);
+    @(posedge core_clk);
+    #0.2;
+  endtask
+
+  task automatic drain(int budget);
+    bit busy;
+    gen_rate = 0;
+    withdraw_pct = 0;
+    ref_stop();
+    for (int k = 0; k < 4; k++) begin
+      ready_mode[k] = READY_HIGH;
+      lane_rate[k] = 0;
+      lane_overrun[k] = 1'b0;
+    end
+    for (int i = 0; i < budget; i++) begin
+      tick();
+      busy = offer_valid || cfg_queue.size() > 0 || header_queue.size() > 0;
+      for (int r = 0; r < 8; r++)
+        if (rq[r].size() > 0 || done_pending[r] > 0)
+          busy = 1'b1;
+      for (int k = 0; k < 4; k++)
+        if (strm_on[k] || pin_busy[k] || beat_queue[k].size() > 0)
+          busy = 1'b1;
+      if (!busy)
+        break;
+    end
+    tick(120);
+  endtask
+
+  function automatic int retrains_after(int r, longint t);
+    int n;
+    n = 0;
+    for (int i = 0; i < retr[r].size(); i++)
+      if (retr[r][i].first > t && !retr[r][i].running)
+        n++;
+    return n;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  // Sustained load: one header per cycle over all ranks, full-rate drifting lanes
+  task automatic test_workload();
+    set_limits(760, 800, 880);
+    gen_rate = 100;
+    gen_mix = '{45, 45, 10};
+    lanes_drifting(100);
+    ref_periodic(3120, 390, cycle + 300);
+    win_lo = cycle + 1200;
+    win_hi = win_lo + WORKLOAD_WINDOW;
+    wait_until(win_hi);
+    drain(3000);
+    if (accepted_in_window != win_hi - win_lo)
+      fail($sformatf("%0d headers accepted in a window of %0d cycles with one offered every cycle", accepted_in_window, win_hi - win_lo));
+    for (int r = 0; r < 8; r++)
+      if (retrain_count[r] == 0)
+        fail($sformatf("rank %0d never served (no retrain, no deferral) although every rank was due; rank %0d of its subchannel was retrained %0d times",
+                       r, r ^ 1, retrain_count[r ^ 1]));
+  endtask
+
+  // Every rank retrained twice inside its refresh, limits near the minimum
+  task automatic test_drift();
+    int order [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
+    set_limits(700, 730, 760);
+    gen_rate = 60;
+    gen_mix = '{40, 40, 20};
+    for (int k = 0; k < 4; k++) begin
+      ready_mode[k] = READY_RULE;
+      ready_low_pct[k] = 40;
+    end
+    lanes_background(50, 3);
+    tick(200);
+    for (int pass = 0; pass < 2; pass++)
+      foreach (order[i]) begin
+        int     r;
+        int     k;
+        longint s;
+        r = order[i];
+        k = r >> 1;
+        rand_rank_on[r] = 1'b0;
+        tick(4);
+        drift_burst(r, 8);
+        wait_lane_idle(k);
+        tick(280);
+
+        // Beats during the wait are folded, then replaced by the commit
+        code_window_end[r] = cycle;
+        spare_beats(r, 12, 100);
+        wait_lane_idle(k);
+        tick(20);
+        s = cycle + 10;
+        ref_pulse(r, s);
+
+        // Beats during the hold are discarded and counted
+        wait_until(s + 30);
+        spare_beats(r, 16, 100);
+      end
+    tick(700);
+    drain(3000);
+    for (int r = 0; r < 8; r++)
+      if (retrain_count[r] != 2)
+        fail($sformatf("rank %0d retrained %0d times, expected once per pass (2)", r, retrain_count[r]));
+  endtask
+
+  // Configuration packets mid-traffic
+  task automatic test_config();
+    longint t0;
+    int     drifted [4] = '{1, 2, 5, 6};
+    int     total;
+    gen_rate = 70;
+    gen_mix = '{40, 40, 20};
+    lanes_background(50, 3);
+    ref_periodic(640, 80, cycle + 100);
+
+    // Read limit below the minimum: every retrain defers
+    set_limits(650, 900, 900);
+    tick(50);
+    foreach (drifted[i]) begin
+      rand_rank_on[drifted[i]] = 1'b0;
+      drift_burst(drifted[i], 4);
+    end
+    tick(2600);
+    total = 0;
+    foreach (drifted[i])
+      total += deferral_count[drifted[i]];
+    if (total < 3)
+      fail($sformatf("only %0d deferral notices with a read limit below the minimum", total));
+    for (int r = 0; r < 8; r++)
+      if (retrain_count[r] != 0)
+        fail($sformatf("rank %0d retrained while the read limit was below the minimum", r));
+
+    // Legal limit: the drifted ranks stay due and are retrained
+    set_limits(720, 900, 900);
+    t0 = cycle;
+    for (int i = 0; i < 12000; i++) begin
+      bit all;
+      tick();
+      all = 1'b1;
+      foreach (drifted[j])
+        if (retrains_after(drifted[j], t0) == 0)
+          all = 1'b0;
+      if (all)
+        break;
+    end
+    foreach (drifted[j])
+      if (retrains_after(drifted[j], t0) == 0)
+        fail($sformatf("rank %0d not retrained after the limit became legal", drifted[j]));
+
+    // Thresholds, changed while the lanes are quiet
+    for (int k = 0; k < 4; k++)
+      lane_rate[k] = 0;
+    tick(80);
+    send_config(0, 16'h7fff);
+    send_config(1, 40);
+    tick(60);
+    for (int k = 0; k < 4; k++)
+      lane_rate[k] = 50;
+    rand_rank_on[2] = 1'b0;
+    rand_rank_on[5] = 1'b0;
+    t0 = cycle;
+    for (int round = 0; round < 4; round++)
+      for (int b = 0; b < 6; b++)
+        beat_queue[1].push_back({1'b0, 1'b0, 6'(b), 8'd100});
+    for (int round = 0; round < 8; round++)
+      for (int b = 0; b < 4; b++)
+        beat_queue[2].push_back({1'b1, 1'b1, 6'(b + 10), 8'd14});
+    for (int i = 0; i < 4000 && retrains_after(5, t0) == 0; i++)
+      tick();
+    tick(1400);
+    if (retrains_after(5, t0) == 0)
+      fail("rank 5 not retrained after its write filters passed a lowered write threshold");
+    if (retrains_after(2, t0) != 0)
+      fail("rank 2 retrained although its read filters stayed below a raised read threshold");
+    for (int k = 0; k < 4; k++)
+      lane_rate[k] = 0;
+    tick(80);
+    send_config(0, 128);
+    send_config(1, 128);
+    tick(60);
+    for (int k = 0; k < 4; k++)
+      lane_rate[k] = 50;
+
+    // Periodic retraining by the interval register
+    send_config(2, 1);
+    t0 = cycle;
+    for (int i = 0; i < 14000; i++) begin
+      bit all;
+      tick();
+      all = 1'b1;
+      for (int r = 0; r < 8; r++)
+        if (retrains_after(r, t0) == 0)
+          all = 1'b0;
+      if (all)
+        break;
+    end
+    for (int r = 0; r < 8; r++)
+      if (retrains_after(r, t0) == 0)
+        fail($sformatf("rank %0d not retrained with a retrain interval of 1024 cycles", r));
+    send_config(2, 0);
+    tick(1500);
+
+    // Register numbers above 5 have no effect
+    send_config(6, 0);
+    send_config(9, 0);
+    send_config(15, 0);
+    tick(20);
+    rand_rank_on[7] = 1'b0;
+    t0 = cycle;
+    drift_burst(7, 4);
+    for (int i = 0; i < 3000 && retrains_after(7, t0) == 0; i++)
+      tick();
+    if (retrains_after(7, t0) == 0)
+      fail("rank 7 not retrained after packets to unused register numbers");
+
+    // A lane that breaks its rate: beats are dropped and counted
+    lane_rate[1] = 0;
+    tick(20);
+    lane_overrun[1] = 1'b1;
+    tick(150);
+    lane_overrun[1] = 1'b0;
+    tick(100);
+    rand_rank_on[3] = 1'b0;
+    t0 = cycle;
+    drift_burst(3, 4);
+    for (int i = 0; i < 3000 && retrains_after(3, t0) == 0; i++)
+      tick();
+    tick(200);
+    if (drops_reported[1] == 0)
+      fail("no dropped beats reported after lane 1 broke its rate");
+    drain(3000);
+  endtask
+
+  // Random release back-pressure, rings filled until hdr_ready drops
+  task automatic test_backpressure();
+    gen_rate = 100;
+    withdraw_pct = 10;
+    gen_mix = '{40, 40, 20};
+    lanes_background(40, 3);
+    for (int k = 0; k < 4; k++) begin
+      ready_mode[k] = READY_RANDOM;
+      ready_low_pct[k] = 35;
+    end
+    tick(5000);
+
+    ready_mode[1] = READY_LOW;
+    gen_weight = '{1, 1, 6, 6, 1, 1, 1, 1};
+    tick(900);
+    if (!hdr_ready_fell)
+      fail("hdr_ready never dropped while port 1 was stalled with its rings filling");
+    ready_mode[1] = READY_RANDOM;
+    tick(600);
+    gen_weight = '{1, 1, 1, 1, 1, 1, 1, 1};
+    if (!hdr_ready_rose)
+      fail("hdr_ready did not rise again after port 1 drained");
+
+    ready_mode[0] = READY_ALTERNATE;
+    ready_mode[1] = READY_RULE;
+    ready_low_pct[1] = 50;
+    ready_low_pct[2] = 60;
+    ready_mode[3] = READY_HIGH;
+    for (int i = 0; i < 15; i++) begin
+      tick(160);
+      ready_mode[3] = READY_LOW;
+      tick(40);
+      ready_mode[3] = READY_HIGH;
+    end
+    for (int k = 0; k < 4; k++)
+      ready_mode[k] = READY_HIGH;
+    tick(1500);
+    drain(3000);
+  endtask
+
+  // All ranks drifted, subchannel 0 kept deferring by a stalled port
+  task automatic test_rotation();
+    longint base;
+    set_limits(760, 760, 760);
+    gen_rate = 60;
+    gen_mix = '{40, 40, 20};
+    gen_weight = '{1, 1, 8, 8, 8, 8, 8, 8};
+    lanes_drifting(100);
+    base = cycle + 900;
+    ref_periodic(1200, 150, base);
+    for (int n = 0; n < 12; n++) begin
+      longint rise0;
+      rise0 = base + 1200 * n;
+      wait_until(rise0 - 650);
+      ready_mode[0] = READY_LOW;
+      // The pin and skid registers take two of these, the rings keep the rest
+      for (int j = 0; j < 3; j++) begin
+        header_queue.push_back(make_header(0, j % 3, 1'b0));
+        header_queue.push_back(make_header(1, (j + 1) % 3, 1'b0));
+      end
+      wait_until(rise0 + 150 + 40);
+      ready_mode[0] = READY_HIGH;
+    end
+    drain(4000);
+    for (int r = 2; r < 8; r++)
+      if (retrain_count[r] == 0)
+        fail($sformatf("rank %0d never retrained while subchannel 0 kept deferring", r));
+    if (retrain_count[0] != 0 || retrain_count[1] != 0)
+      fail("a rank of the stalled subchannel was retrained");
+    if (deferral_count[0] + deferral_count[1] == 0)
+      fail("no deferral notice from the stalled subchannel");
+  endtask
+
+  // An unheld request against a notice and the other ring's post-hold backlog
+  task automatic test_contention();
+    lanes_background(30, 3);
+    tick(100);
+    for (int it = 0; it < 8; it++) begin
+      int     k;
+      int     held;
+      int     other;
+      longint s;
+      k = it % 4;
+      held = 2 * k + (it / 4) % 2;
+      other = 2 * k + 1 - (it / 4) % 2;
+      rand_rank_on[held] = 1'b0;
+      drift_burst(held, 4);
+      wait_lane_idle(k);
+      tick(280);
+      s = cycle + 10;
+      ref_pulse(held, s);
+      for (longint c = cycle; c < s + 250; c++) begin
+        if (c >= s + 12 && c < s + 150 && (c - s) % 4 == 0)
+          header_queue.push_back(make_header(held, urange(0, 2), 1'b0));
+        // Probes in back-to-back pairs: the second one finds its ring served last
+        if (c >= s + 140 && c < s + 245 && (c - s - it % 5) % 5 <= 1)
+          header_queue.push_back(make_header(other, urange(0, 2), 1'b1));
+        tick();
+      end
+      tick(250);
+    end
+    drain(2000);
+  endtask
+
+  // Core reset alone: mid-traffic, mid-stream, mid-commit, longer
+  task automatic test_reset_core();
+    longint t0;
+    set_limits(800, 800, 800);
+    gen_rate = 90;
+    gen_mix = '{40, 40, 20};
+    for (int k = 0; k < 4; k++) begin
+      ready_mode[k] = READY_RULE;
+      ready_low_pct[k] = 30;
+    end
+    lanes_drifting(100);
+    ref_periodic(1500, 187, cycle + 200);
+    tick(1800);
+    for (int n = 0; n < 5; n++) begin
+      case (n)
+        1: for (int i = 0; i < 4000; i++) begin
+             bit hit;
+             hit = 1'b0;
+             for (int k = 0; k < 4; k++)
+               if (strm_on[k] && strm_idx[k] >= 20)
+                 hit = 1'b1;
+             if (hit)
+               break;
+             tick();
+           end
+        2: begin
+             int done_before;
+             done_before = 0;
+             for (int r = 0; r < 8; r++)
+               done_before += done_count[r];
+             for (int i = 0; i < 4000; i++) begin
+               int done_now;
+               done_now = 0;
+               for (int r = 0; r < 8; r++)
+                 done_now += done_count[r];
+               if (done_now > done_before)
+                 break;
+               tick();
+             end
+             tick(10);
+           end
+        3: for (int i = 0; i < 4000; i++) begin
+             bit hit;
+             hit = 1'b0;
+             for (int k = 0; k < 4; k++)
+               if (strm_on[k] && strm_idx[k] >= 70)
+                 hit = 1'b1;
+             if (hit)
+               break;
+             tick();
+           end
+        default: tick(urange(0, 40));
+      endcase
+      header_queue.push_back(make_header(urange(0, 7), 0, 1'b0));
+      core_reset(n == 4 ? 40 : 16);
+      for (int k = 0; k < 4; k++)
+        ready_mode[k] = READY_HIGH;
+      t0 = cycle;
+      tick(1);
+      tick(40);
+      for (int k = 0; k < 4; k++)
+        ready_mode[k] = READY_RULE;
+      tick(1800);
+    end
+    tick(1500);
+    drain(3000);
+    if (retrains_after(0, t0) + retrains_after(1, t0) + retrains_after(2, t0) + retrains_after(3, t0) +
+        retrains_after(4, t0) + retrains_after(5, t0) + retrains_after(6, t0) + retrains_after(7, t0) == 0)
+      fail("no retrain after the last core reset");
+  endtask
+
+  // Each monitor reset alone at its minimum length
+  task automatic test_reset_mon();
+    longint t_reset [4];
+    gen_rate = 100;
+    gen_mix = '{40, 40, 20};
+    lanes_drifting(100);
+    ref_periodic(1500, 187, cycle + 200);
+    tick(1500);
+    for (int k = 0; k < 4; k++) begin
+      if (k % 2 == 0)
+        for (int i = 0; i < 4000 && !(strm_on[k] && strm_idx[k] >= 10); i++)
+          tick();
+      else
+        tick(300);
+      watch_ready_low = 1'b1;
+      ready_low_seen = 1'b0;
+      t_reset[k] = cycle;
+      mon_reset(k, 8);
+      tick(40);
+      watch_ready_low = 1'b0;
+      if (ready_low_seen)
+        fail($sformatf("hdr_ready dropped around the reset of monitor lane %0d", k));
+      tick(800);
+    end
+    tick(3500);
+    for (int k = 0; k < 4; k++)
+      if (retrains_after(2 * k, t_reset[k]) + retrains_after(2 * k + 1, t_reset[k]) == 0)
+        fail($sformatf("no retrain on lane %0d after its monitor reset", k));
+    drain(3000);
+  endtask
+
+  // Resets together and alone at minimum length, release swept across clock phases
+  task automatic test_reset_all();
+    set_limits(760, 800, 880);
+    gen_rate = 80;
+    gen_mix = '{40, 40, 20};
+    for (int k = 0; k < 4; k++) begin
+      ready_mode[k] = READY_RULE;
+      ready_low_pct[k] = 30;
+    end
+    lanes_drifting(100);
+    ref_periodic(1200, 150, cycle + 200);
+    tick(600);
+    for (int i = 0; i < 24; i++) begin
+      int  which;
+      int  lane;
+      real offset;
+      tick(urange(250, 650));
+      header_queue.push_back(make_header(urange(0, 7), 1, 1'b0));
+      which = i % 3;
+      lane = (i / 3) % 4;
+      offset = 0.1 * (i % 25);
+      #(offset);
+
+      // 20 ns is 16 core cycles and 8 monitor cycles
+      if (which != 2) begin
+        core_rst_n = 1'b0;
+        core_assert_bookkeeping();
+      end
+      for (int k = 0; k < 4; k++)
+        if (which == 0 || (which == 2 && k == lane)) begin
+          mon_rst_n[k] = 1'b0;
+          mon_assert_bookkeeping(k);
+        end
+      #20.0;
+      if (which != 2) begin
+        core_rst_n = 1'b1;
+        core_release_bookkeeping();
+      end
+      for (int step = 0; step < 4; step++) begin
+        #0.25;
+        for (int k = 0; k < 4; k++)
+          if ((which == 0 && (i + k) % 4 == step) || (which == 2 && k == lane && step == 0)) begin
+            mon_rst_n[k] = 1'b1;
+            mon_release_bookkeeping(k);
+          end
+      end
+      @(posedge core_clk);
+      #0.2;
+    end
+    tick(2500);
+    drain(3000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    int unsigned seed_value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed_value))
+      seed_value = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.25;
+    trace_on = $test$plusargs("trace");
+    rng_state = 32'h9e37_79b9 ^ (seed_value * 32'h85eb_ca6b);
+    if (rng_state == 0)
+      rng_state = 1;
+
+    cycle = 0;
+    errors = 0;
+    finished = 1'b0;
+    win_lo = NEVER;
+    win_hi = NEVER;
+    accepted_in_window = 0;
+    accepted_total = 0;
+    codes_checked = 0;
+    core_resets = 0;
+    tag_counter = 0;
+    gen_rate = 0;
+    withdraw_pct = 0;
+    gen_mix = '{40, 40, 20};
+    offer_valid = 1'b0;
+    offer_random = 1'b0;
+    offer_data = '0;
+    host_taken = 1'b0;
+    hdr_ready_q = 1'b0;
+    hdr_ready_fell = 1'b0;
+    hdr_ready_rose = 1'b0;
+    watch_ready_low = 1'b0;
+    ready_low_seen = 1'b0;
+    win_lo_ns = 0.0;
+    win_hi_ns = 0.0;
+    for (int r = 0; r < 8; r++) begin
+      gen_weight[r] = 1;
+      ref_start[r] = NEVER;
+      ref_prev[r] = NEVER;
+      ref_period[r] = 0;
+      rand_rank_on[r] = 1'b0;
+      bias[r][0] = 0;
+      bias[r][1] = 0;
+      retrain_count[r] = 0;
+      deferral_count[r] = 0;
+      done_count[r] = 0;
+      stream_last[r] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      ready_mode[k] = READY_HIGH;
+      ready_low_pct[k] = 0;
+      ready_stall[k] = 0;
+      lane_rate[k] = 0;
+      lane_overrun[k] = 1'b0;
+      overrun_end[k] = -1000;
+      noise[k] = 0;
+      lane_sent_last[k] = 1'b0;
+      mon_edges_since_release[k] = 0;
+      last_ready_low[k] = -1000;
+      last_rule_break[k] = -1000;
+      prev_low_valid[k] = 1'b0;
+      low_history[k] = '0;
+      strm_on[k] = 1'b0;
+      strm_ignore[k] = 1'b0;
+      strm_idx[k] = 0;
+      strm_rank[k] = 0;
+      strm_rise[k] = -1;
+      upd_since_assert[k] = 0;
+      pin_busy[k] = 1'b0;
+      overrun_sent[k] = 0;
+      upd_prev_valid[k] = 1'b0;
+      upd_last_edge[k] = 0;
+      upd_edges[k] = 0;
+      upd_stop_reported[k] = 1'b0;
+      upd_phase_pending[k] = 1'b0;
+      upd_parity[k] = -1;
+      mon_valid[k] = 1'b0;
+      mon_data[k] = '0;
+    end
+
+    case (test_name)
+      "workload":     cycle_budget = 30000;
+      "drift":        cycle_budget = 18000;
+      "config":       cycle_budget = 40000;
+      "backpressure": cycle_budget = 16000;
+      "rotation":     cycle_budget = 22000;
+      "contention":   cycle_budget = 10000;
+      "reset_core":   cycle_budget = 20000;
+      "reset_mon":    cycle_budget = 16000;
+      "reset_all":    cycle_budget = 20000;
+      default: begin
+        $display("unknown run %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+
+    if (trace_on)
+      $display("TRACE 0 RUN %s", test_name);
+
+    // Inputs at rest, every reset asserted from time zero
+    scan_en = 1'b0;
+    scan_in = '0;
+    hdr_valid = 1'b0;
+    hdr_data = '0;
+    ref_active = '0;
+    ref_sampled = '0;
+    rel_ready = 4'hf;
+    core_clk = 1'b0;
+    core_rst_n = 1'b0;
+    mon_rst_n = 4'h0;
+    core_assert_bookkeeping();
+    for (int k = 0; k < 4; k++)
+      mon_assert_bookkeeping(k);
+    scoreboard_reset();
+
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+    join_none
+
+    tick(20);
+    for (int k = 0; k < 4; k++) begin
+      mon_rst_n[k] = 1'b1;
+      mon_release_bookkeeping(k);
+    end
+    tick(2);
+    core_rst_n = 1'b1;
+    core_release_bookkeeping();
+    tick(170);
+
+    case (test_name)
+      "workload":     test_workload();
+      "drift":        test_drift();
+      "config":       test_config();
+      "backpressure": test_backpressure();
+      "rotation":     test_rotation();
+      "contention":   test_contention();
+      "reset_core":   test_reset_core();
+      "reset_mon":    test_reset_mon();
+      default:        test_reset_all();
+    endcase
+    finish_run();
+  end
+
+endmodule
