@@ -57,7 +57,7 @@
   "model": "model/mrc_model.py",
   "macros": ["fakeregfile_128x64", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/scan_ports.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_intake_headers_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -23,11 +23,11 @@ model = ["macros/fakeram7_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/scan_ports.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/scan_ports.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 # Scan chains are stitched after placement
 [[inserted]]

@@ -1,0 +1,167 @@
+# mrc build: derived macro views, the ORFS flow through placement, and its checks
+
+SHELL     := /bin/bash
+PYTHON    ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+NUM_SEQ   ?= 2
+
+export TMPDIR := /tmp
+
+BUILD   := build
+VIEWS   := $(BUILD)/views
+WORK    := $(CURDIR)/$(BUILD)/flow
+RESULTS := $(WORK)/results/asap7/mrc/base
+LOGS    := $(WORK)/logs/asap7/mrc/base
+STAMPS  := $(WORK)/stamps
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACROS  := fakeregfile_128x64 fakeram7_128x64
+
+# Slow corner for the project's own timing reports
+SLOW_LIBS := $(foreach vt,L R SL,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
+	$(foreach macro,$(MACROS),$(VIEWS)/$(macro)_slow.lib)
+
+# The platform's list is replaced on the command line, because the platform sets it
+# with '='. DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	NUM_SEQ=$(NUM_SEQ) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+RTL         := $(sort $(wildcard rtl/*.sv))
+SDC         := constraints/func.sdc constraints/shift.sdc constraints/scan_ports.sdc
+VIEW_FILES  := $(foreach macro,$(MACROS),$(VIEWS)/$(macro)_slow.lib $(VIEWS)/$(macro)_fast.lib)
+FLOW_CONFIG := flow/config.mk
+
+SYNTH_INPUTS     := $(FLOW_CONFIG) flow/synth.tcl flow/synth_summary.py $(RTL) $(SDC) scripts/derive_macro_liberty.py
+FLOORPLAN_INPUTS := flow/geometry.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/channel_blockages.tcl flow/pdn.tcl \
+	flow/check_constraints.tcl flow/check_sdc.tcl flow/check_supply.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/check_place.tcl
+
+# Content stamps
+# A stage runs again only when the hash of its inputs, the previous stage's stamp and
+# the make settings differs from its stamp, whatever the files' dates.
+# $(1) stage, $(2) inputs, $(3) output that must exist, $(4) recipe
+define staged
+	@mkdir -p $(STAMPS)
+	@hash=$$( { echo "$(NUM_SEQ) $(DONT_USE)"; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged, $(3) kept"; \
+	else \
+		rm -f $(STAMPS)/$(1); \
+		start=$$(date +%s); \
+		$(4) || exit 1; \
+		echo "$$hash" > $(STAMPS)/$(1); \
+		echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: all views synth floorplan place check-floorplan check-floorplan-fails early timing clean-flow \
+	function model four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails targets ci
+
+all: place check-floorplan
+
+# Derived Liberty of the macros (estimates, never committed)
+views:
+	$(call staged,views,scripts/derive_macro_liberty.py $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeram7_128x64.lib,$(VIEWS)/ratios.txt,\
+		$(PYTHON) scripts/derive_macro_liberty.py --kit $(KIT_LIB) --out $(VIEWS) $(MACROS))
+
+synth: views
+	$(call staged,synth,$(SYNTH_INPUTS) $(STAMPS)/views,$(RESULTS)/1_synth.odb,\
+		$(ORFS) clean_synth && $(ORFS) synth && $(PYTHON) flow/synth_summary.py $(WORK)/reports/asap7/mrc/base/synth_stat.txt)
+
+floorplan: synth
+	$(call staged,floorplan,$(FLOORPLAN_INPUTS) $(STAMPS)/synth,$(RESULTS)/2_floorplan.odb,\
+		$(ORFS) do-floorplan)
+
+place: floorplan
+	$(call staged,place,$(PLACE_INPUTS) $(STAMPS)/floorplan,$(RESULTS)/3_place.odb,\
+		$(ORFS) do-place)
+
+# Placed timing per mode at the slow corner
+timing: place
+	set -o pipefail; for mode in func shift; do \
+		MODE=$$mode RESULTS=$(RESULTS) REPORTS=$(BUILD)/timing SLOW_LIB_FILES="$(SLOW_LIBS)" \
+			openroad -exit -no_init -threads $(NUM_CORES) flow/report_timing.tcl || exit 1; \
+	done 2>&1 | tee $(BUILD)/timing.log
+
+check-floorplan: place
+	openroad -exit -no_init -python scripts/check_floorplan.py \
+		--config flow/config.mk --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(RESULTS)/3_place.odb
+
+# The checker must reject a floorplan that breaks its rules
+# A crash is no catch, so the rejection must name the broken rules.
+check-floorplan-fails:
+	@mkdir -p $(BUILD)/checks
+	@if openroad -exit -no_init -python scripts/check_floorplan.py \
+		--config tests/cases/floorplan_bad/config.mk \
+		--floorplan tests/cases/floorplan_bad/floorplan.def --placed tests/cases/floorplan_bad/floorplan.def \
+		> $(BUILD)/checks/floorplan_bad.log 2>&1; then \
+		echo "check-floorplan-fails: the bad case passed"; exit 1; \
+	elif grep -q '^FAIL routing/layers' $(BUILD)/checks/floorplan_bad.log && grep -q '^check_floorplan: [0-9]* failed' $(BUILD)/checks/floorplan_bad.log; then \
+		echo "check-floorplan-fails: the bad case was rejected, as it must be"; \
+	else \
+		cat $(BUILD)/checks/floorplan_bad.log; echo "check-floorplan-fails: the check did not run"; exit 1; \
+	fi
+
+early: place
+	signoff run signoff/mrc.toml --early $(RESULTS)/3_place.odb
+
+clean-flow:
+	rm -rf $(WORK)
+
+# Function: lock, design, bench and mutants by signoff
+function:
+	signoff run signoff/mrc.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/function
+
+model:
+	$(PYTHON) -m pytest model -q
+
+# Own target checks
+four-state:
+	scripts/four_state_reset.sh
+
+four-state-fails:
+	@mkdir -p $(BUILD)/checks
+	@scripts/four_state_reset.sh --patch tests/cases/four_state_no_rel_valid_reset.patch \
+		--build $(BUILD)/checks/four_state_bad > $(BUILD)/checks/four_state_bad.log; \
+	status=$$?; cat $(BUILD)/checks/four_state_bad.log; \
+	if [ $$status -eq 1 ] && grep -q '^UNKNOWN rel[0-3]_valid' $(BUILD)/checks/four_state_bad.log; then \
+		echo "four-state-fails: the missing reset was caught"; \
+	else echo "four-state-fails: expected exit 1 with rel_valid unknown, got $$status"; exit 1; fi
+
+gated-flops: synth
+	$(PYTHON) scripts/gated_flops.py $(RESULTS)/1_2_yosys.v
+
+gated-flops-fails:
+	@$(PYTHON) scripts/gated_flops.py tests/cases/gated_flops_mostly_ungated.v; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "gated-flops-fails: rejected"; else echo "gated-flops-fails: expected exit 1, got $$status"; exit 1; fi
+
+vt-share: place
+	$(PYTHON) scripts/vt_share.py $(RESULTS)/1_2_yosys.v
+
+vt-share-fails:
+	@$(PYTHON) scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "vt-share-fails: rejected"; else echo "vt-share-fails: expected exit 1, got $$status"; exit 1; fi
+
+targets: four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails
+
+# Continuous integration: the function checks run beside the flow through placement
+ci:
+	@mkdir -p $(BUILD)
+	@( $(MAKE) --no-print-directory function > $(BUILD)/ci_function.log 2>&1; echo $$? > $(BUILD)/ci_function.status ) & \
+	flow_status=0; \
+	$(MAKE) --no-print-directory model place check-floorplan check-floorplan-fails early targets || flow_status=$$?; \
+	wait; cat $(BUILD)/ci_function.log; \
+	function_status=$$(cat $(BUILD)/ci_function.status); \
+	if [ $$flow_status -ne 0 ] || [ $$function_status -ne 0 ]; then \
+		echo "1 failed"; exit 1; fi; \
+	grep -q '^SIGNOFF PARTIAL' $(BUILD)/ci_function.log || { echo "1 failed"; exit 1; }; \
+	echo "CI: function, model, flow through placement, early sign-off and target checks passed"
