@@ -490,9 +490,15 @@ sequencer, update lane and SRAM clock pin. Such a gate sees a clock about
 250 ps earlier than the flops that drive its enable, so each enable comes
 straight from a flop computed a cycle ahead. Leaf gates below them, inferred
 in synthesis from register enables, serve register groups. The test enable
-of every gate is ``scan_en``. Only the capture flops, synchronizers, reset
+of every gate is ``scan_en``. The capture flops, synchronizers, reset
 synchronizers and registered resets, the divider and the free-running cycle
-counters stay ungated, which keeps more than 90% of the flops behind gates.
+counters stay ungated. So do a few registers that take pulses which no flop
+predicts a cycle ahead (the discard windows, drift flags and notice counters
+of each tracker, the interval counters and rotation of the scheduler) and
+the falling-edge update lane registers, because the kit has no gate for a
+falling edge. A register whose synchronous reset overrides its enable also
+keeps its clock, because a gated clock would stop the reset. In the first
+synthesis 92.4% of the flops were behind gates.
 
 Scan
 ----

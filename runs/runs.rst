@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at the SS corner in ``func``
+with 5% OCV and the 38 ps and 8 ps uncertainties. Figures that rest on the
+derived SRAM views are estimates. Each run that decided something has a
+record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
+     - Cells / area
+     - Record
+   * - s1, first synthesis
+     - 1c18cf3
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 50,242 / 9,880 um2
+     - ``r01_sizing``
+   * - b1, bench on the full RTL
+     - 1c18cf3
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r02_workload_rotation``
+   * - p1, placement
+     - b776c90
+     - detailed placement
+     - +135.5
+     - 0
+     - +7.6
+     -
+     -
+     - 50,228 / 10,715 um2 (53%)
+     - ``r03_placement``
