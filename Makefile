@@ -64,7 +64,7 @@ define staged
 endef
 
 .PHONY: all views synth floorplan place check-floorplan check-floorplan-fails early timing clean-flow \
-	function model four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails targets ci
+	function model four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails targets ci
 
 all: place check-floorplan
 
@@ -117,9 +117,9 @@ early: place
 clean-flow:
 	rm -rf $(WORK)
 
-# Function: lock, design, bench and mutants by signoff
+# Function: lock, design, bench, coverage and mutants by signoff
 function:
-	signoff run signoff/mrc.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/function
+	signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function
 
 model:
 	$(PYTHON) -m pytest model -q
@@ -151,7 +151,7 @@ vt-share-fails:
 	@$(PYTHON) scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "vt-share-fails: rejected"; else echo "vt-share-fails: expected exit 1, got $$status"; exit 1; fi
 
-targets: four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails
+targets: four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails
 
 # Continuous integration: the function checks run beside the flow through placement
 ci:
@@ -165,3 +165,20 @@ ci:
 		echo "1 failed"; exit 1; fi; \
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/ci_function.log || { echo "1 failed"; exit 1; }; \
 	echo "CI: function, model, flow through placement, early sign-off and target checks passed"
+
+# Scan shift through every chain of the stitched database
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+scan-shift: place
+	scripts/scan_shift.sh $(SCAN_ODB)
+
+# The shift must reject a netlist with two chains swapped, a flop left out and a chain cut
+scan-shift-fails: place
+	@mkdir -p $(BUILD)/scan
+	@scripts/scan_shift.sh --broken $(SCAN_ODB) > $(BUILD)/scan/broken.log 2>&1; status=$$?; \
+	cat $(BUILD)/scan/broken.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL chain 3: scan_out\[3\] carries the pattern of scan_in\[5\]' $(BUILD)/scan/broken.log \
+		&& grep -q '^FAIL chain 5: scan_out\[5\] carries the pattern of scan_in\[3\]' $(BUILD)/scan/broken.log \
+		&& grep -q '^FAIL chain 9: shifted length [0-9]*, stitch report' $(BUILD)/scan/broken.log \
+		&& grep -q '^FAIL chain 17: no pattern reached scan_out' $(BUILD)/scan/broken.log; then \
+		echo "scan-shift-fails: the swapped, shortened and cut chains were caught"; \
+	else echo "scan-shift-fails: expected exit 1 with chains 3, 5, 9 and 17 failing, got $$status"; exit 1; fi

@@ -48,6 +48,7 @@
       "+test=backpressure +seed=3",
       "+test=rotation +seed=4",
       "+test=contention",
+      "+test=ages",
       "+test=reset_core +seed=5",
       "+test=reset_mon +seed=6",
       "+test=reset_all +seed=7"

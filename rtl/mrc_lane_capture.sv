@@ -115,8 +115,11 @@ module mrc_lane_capture (
     end
 
   // FIFO words
+  // Written slot by slot: Yosys turns an indexed part-select into a select that
+  // starts below bit 0, which Verilator mis-simulates in the mutant runs.
   always_ff @(posedge gated_clk)
-    if (push)
-      fifo_words[write_ptr[2:0]*16 +: 16] <= capture_data;
+    for (int slot = 0; slot < 8; slot++)
+      if (push && write_ptr[2:0] == 3'(slot))
+        fifo_words[slot*16 +: 16] <= capture_data;
 
 endmodule

@@ -96,6 +96,12 @@ module mrc_tb;
     int     v;
   } setting_t;
 
+  typedef struct {
+    longint first;
+    longint last;
+    int     beats;
+  } overrun_t;
+
   // Run control
   string       test_name;
   bit          trace_on;
@@ -181,6 +187,7 @@ module mrc_tb;
 
   // Reset state
   int     rst_phase;
+  bit     power_up;
   longint rst_assert_edge;
   longint core_rel_edge;
 
@@ -194,6 +201,7 @@ module mrc_tb;
   int          gen_rate;
   int          gen_weight [8];
   int          gen_mix [3];
+  int          gen_skip [8];
   int          withdraw_pct;
   int unsigned tag_counter;
 
@@ -218,6 +226,7 @@ module mrc_tb;
   bit          lane_sent_last [4];
   int          overrun_sent [4];
   longint      overrun_end [4];
+  overrun_t    overrun_log [4][$];
   int          mon_edges_since_release [4];
   longint      mon_assert_time [4][$];
 
@@ -467,8 +476,10 @@ module mrc_tb;
       pick -= gen_weight[r];
       r++;
     end
-    pick = urange(0, gen_mix[0] + gen_mix[1] + gen_mix[2] - 1);
-    cls = (pick < gen_mix[0]) ? 0 : (pick < gen_mix[0] + gen_mix[1]) ? 1 : 2;
+    do begin
+      pick = urange(0, gen_mix[0] + gen_mix[1] + gen_mix[2] - 1);
+      cls = (pick < gen_mix[0]) ? 0 : (pick < gen_mix[0] + gen_mix[1]) ? 1 : 2;
+    end while (cls == gen_skip[r]);
     return make_header(r, cls, 1'b0);
   endfunction
 
@@ -498,6 +509,7 @@ module mrc_tb;
       notice_prev_band[k] = cycle;
       drops_reported[k] = 0;
       overrun_sent[k] = 0;
+      overrun_log[k].delete();
     end
     notice_q.delete();
     stream_q.delete();
@@ -531,6 +543,7 @@ module mrc_tb;
     if (trace_on)
       $display("TRACE %0d RST CORE 1", cycle);
     rst_phase = 1;
+    power_up = (cycle == 0);
     rst_assert_edge = cycle;
     core_resets++;
     core_rel_edge = NEVER;
@@ -748,6 +761,7 @@ module mrc_tb;
     int lo;
     int hi;
     int k;
+    int must_drop;
     k = n.lane;
     lo = 0;
     hi = 0;
@@ -759,6 +773,19 @@ module mrc_tb;
     end
     if (n.discards < lo || n.discards > hi)
       fail($sformatf("notice on port %0d at %0d reports %0d discarded beats, expected %0d to %0d", k, n.seen, n.discards, lo, hi));
+    // The tracker folds at most one beat in three cycles, and the FIFO, the beat
+    // register and the capture flops hold a few more, so a long overrun must drop
+    // at least the rest.
+    must_drop = 0;
+    for (int i = 0; i < overrun_log[k].size(); i++)
+      if (overrun_log[k][i].first > notice_prev_seen[k] && overrun_log[k][i].last < n.band - 60)
+        must_drop += overrun_log[k][i].beats - int'((overrun_log[k][i].last - overrun_log[k][i].first) / 3) - 14;
+    if (must_drop > 255)
+      must_drop = 255;
+    if (n.drops < must_drop)
+      fail($sformatf("notice on port %0d at %0d reports %0d dropped beats, at least %0d expected", k, n.seen, n.drops, must_drop));
+    while (overrun_log[k].size() > 0 && overrun_log[k][0].last < n.band)
+      void'(overrun_log[k].pop_front());
     drops_reported[k] += n.drops;
     if (drops_reported[k] > overrun_sent[k])
       fail($sformatf("notice on port %0d at %0d reports %0d dropped beats in all, but the lane never broke its rate that often", k, n.seen, drops_reported[k]));
@@ -1009,6 +1036,9 @@ module mrc_tb;
         fail($sformatf("rel%0d_valid is unknown", k));
       return;
     end
+    // Outputs mean nothing before the power-up reset has acted
+    if (rst_phase == 1 && power_up)
+      return;
     if (rst_phase == 1) begin
       if (v && ready && !pin_busy[k])
         header_seen(k, d);
@@ -1317,6 +1347,12 @@ module mrc_tb;
       d = {1'(urange(0, 1)), 1'b0, 6'(urange(0, 39)), 8'(urange(-3, 3))};
       overrun_sent[k]++;
       overrun_end[k] = cycle;
+      if (overrun_log[k].size() == 0 || overrun_log[k][$].last < cycle - 4)
+        overrun_log[k].push_back('{cycle, cycle, 1});
+      else begin
+        overrun_log[k][$].last = cycle;
+        overrun_log[k][$].beats++;
+      end
     end else if (!lane_sent_last[k]) begin
       if (beat_queue[k].size() > 0) begin
         d = beat_queue[k].pop_front();
@@ -1724,6 +1760,37 @@ module mrc_tb;
       beat_queue[k].push_back({1'(urange(0, 1)), 1'(r & 1), 6'(urange(0, 39)), 8'(urange(-magnitude, magnitude))});
   endtask
 
+  // Four beats of one read filter pass the reset threshold on the last one
+  task automatic drift_word(int r);
+    for (int i = 0; i < 4; i++)
+      beat_queue[r >> 1].push_back({1'b0, 1'(r & 1), 6'd0, 8'd100});
+  endtask
+
+  task automatic wait_retrained(int r, longint t0, int budget, string why);
+    for (int i = 0; i < budget && retrains_after(r, t0) == 0; i++)
+      tick();
+    if (retrains_after(r, t0) == 0)
+      fail($sformatf("rank %0d not retrained %s", r, why));
+  endtask
+
+  // Drift, prefetch and one refresh, then wait for the update stream
+  task automatic retrain_alone(int r, string why);
+    longint t0;
+    t0 = cycle;
+    drift_word(r);
+    wait_lane_idle(r >> 1);
+    tick(160);
+    ref_pulse(r, cycle + 10);
+    wait_retrained(r, t0, 600, why);
+  endtask
+
+  function automatic longint find_accept(int r, logic [63:0] d);
+    for (int i = 0; i < rq[r].size(); i++)
+      if (rq[r][i].data === d)
+        return rq[r][i].t_acc;
+    return -1;
+  endfunction
+
   task automatic core_reset(int length);
     core_rst_n = 1'b0;
     core_assert_bookkeeping();
@@ -1805,7 +1872,6 @@ module mrc_tb;
   task automatic test_drift();
     int order [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
     set_limits(700, 730, 760);
-    gen_rate = 60;
     gen_mix = '{40, 40, 20};
     for (int k = 0; k < 4; k++) begin
       ready_mode[k] = READY_RULE;
@@ -1813,11 +1879,20 @@ module mrc_tb;
     end
     lanes_background(50, 3);
     tick(200);
-    for (int pass = 0; pass < 2; pass++)
+
+    // The first pass runs with empty rings, long after reset, so every class of
+    // every ring must pass its check. The others run with traffic in which each
+    // ring lacks one class for the whole pass, and that class must pass too.
+    for (int pass = 0; pass < 4; pass++)
       foreach (order[i]) begin
         int     r;
         int     k;
         longint s;
+        if (i == 0 && pass > 0) begin
+          gen_rate = 60;
+          for (int rank = 0; rank < 8; rank++)
+            gen_skip[rank] = (rank + pass) % 3;
+        end
         r = order[i];
         k = r >> 1;
         rand_rank_on[r] = 1'b0;
@@ -1839,10 +1914,12 @@ module mrc_tb;
         spare_beats(r, 16, 100);
       end
     tick(700);
+    for (int r = 0; r < 8; r++)
+      gen_skip[r] = -1;
     drain(3000);
     for (int r = 0; r < 8; r++)
-      if (retrain_count[r] != 2)
-        fail($sformatf("rank %0d retrained %0d times, expected once per pass (2)", r, retrain_count[r]));
+      if (retrain_count[r] != 4)
+        fail($sformatf("rank %0d retrained %0d times, expected once per pass (4)", r, retrain_count[r]));
   endtask
 
   // Configuration packets mid-traffic
@@ -1889,31 +1966,52 @@ module mrc_tb;
       if (retrains_after(drifted[j], t0) == 0)
         fail($sformatf("rank %0d not retrained after the limit became legal", drifted[j]));
 
-    // Thresholds, changed while the lanes are quiet
-    for (int k = 0; k < 4; k++)
-      lane_rate[k] = 0;
-    tick(80);
-    send_config(0, 16'h7fff);
-    send_config(1, 40);
-    tick(60);
-    for (int k = 0; k < 4; k++)
-      lane_rate[k] = 50;
-    rand_rank_on[2] = 1'b0;
-    rand_rank_on[5] = 1'b0;
-    t0 = cycle;
-    for (int round = 0; round < 4; round++)
-      for (int b = 0; b < 6; b++)
-        beat_queue[1].push_back({1'b0, 1'b0, 6'(b), 8'd100});
-    for (int round = 0; round < 8; round++)
-      for (int b = 0; b < 4; b++)
-        beat_queue[2].push_back({1'b1, 1'b1, 6'(b + 10), 8'd14});
-    for (int i = 0; i < 4000 && retrains_after(5, t0) == 0; i++)
-      tick();
-    tick(1400);
-    if (retrains_after(5, t0) == 0)
-      fail("rank 5 not retrained after its write filters passed a lowered write threshold");
-    if (retrains_after(2, t0) != 0)
-      fail("rank 2 retrained although its read filters stayed below a raised read threshold");
+    // Thresholds, changed while the lanes are quiet. In each lane one rank gets
+    // strong beats in the direction whose threshold is raised and must not be
+    // retrained, the other weak beats in the direction whose threshold is lowered.
+    for (int r = 0; r < 8; r++)
+      rand_rank_on[r] = 1'b0;
+    for (int phase = 0; phase < 2; phase++) begin
+      int kept [4];
+      int crossing [4];
+      for (int k = 0; k < 4; k++) begin
+        kept[k] = 2 * k + ((k + phase) & 1);
+        crossing[k] = kept[k] ^ 1;
+        lane_rate[k] = 0;
+      end
+      tick(80);
+      send_config(phase, 16'h7fff);
+      send_config(1 - phase, 40);
+      tick(60);
+      t0 = cycle;
+      for (int k = 0; k < 4; k++) begin
+        for (int round = 0; round < 4; round++)
+          for (int b = 0; b < 6; b++)
+            beat_queue[k].push_back({1'(phase), 1'(kept[k] & 1), 6'(b), 8'd100});
+        for (int round = 0; round < 8; round++)
+          for (int b = 0; b < 4; b++)
+            beat_queue[k].push_back({1'(1 - phase), 1'(crossing[k] & 1), 6'(b + 10), 8'd14});
+      end
+      for (int i = 0; i < 5000; i++) begin
+        bit all;
+        tick();
+        all = 1'b1;
+        for (int k = 0; k < 4; k++)
+          if (retrains_after(crossing[k], t0) == 0)
+            all = 1'b0;
+        if (all)
+          break;
+      end
+      tick(1400);
+      for (int k = 0; k < 4; k++) begin
+        if (retrains_after(crossing[k], t0) == 0)
+          fail($sformatf("rank %0d not retrained after its %s filters passed a lowered threshold",
+                         crossing[k], (phase == 0) ? "write" : "read"));
+        if (retrains_after(kept[k], t0) != 0)
+          fail($sformatf("rank %0d retrained although its %s filters stayed below a raised threshold",
+                         kept[k], (phase == 0) ? "read" : "write"));
+      end
+    end
     for (int k = 0; k < 4; k++)
       lane_rate[k] = 0;
     tick(80);
@@ -1922,6 +2020,8 @@ module mrc_tb;
     tick(60);
     for (int k = 0; k < 4; k++)
       lane_rate[k] = 50;
+    for (int r = 0; r < 8; r++)
+      rand_rank_on[r] = 1'b1;
 
     // Periodic retraining by the interval register
     send_config(2, 1);
@@ -1959,7 +2059,7 @@ module mrc_tb;
     lane_rate[1] = 0;
     tick(20);
     lane_overrun[1] = 1'b1;
-    tick(150);
+    tick(2000);
     lane_overrun[1] = 1'b0;
     tick(100);
     rand_rank_on[3] = 1'b0;
@@ -1970,6 +2070,28 @@ module mrc_tb;
     tick(200);
     if (drops_reported[1] == 0)
       fail("no dropped beats reported after lane 1 broke its rate");
+
+    // Sample counts saturate at 255: zero errors bring the read count of a word of
+    // rank 6 and the write count of one of rank 7 to exactly 256 folds, after which
+    // two large errors must set the drift flag
+    rand_rank_on[6] = 1'b0;
+    rand_rank_on[7] = 1'b0;
+    lane_rate[3] = 0;
+    tick(FOLD_LAG + 20);
+    for (int dir = 0; dir < 2; dir++) begin
+      int count;
+      count = (dir == 0) ? whist[6 * 40 + 20][$].rn : whist[7 * 40 + 20][$].wn;
+      for (int i = count; i < 256; i++)
+        beat_queue[3].push_back({1'(dir), 1'(dir), 6'd20, 8'd0});
+    end
+    wait_lane_idle(3);
+    tick(40);
+    t0 = cycle;
+    for (int dir = 0; dir < 2; dir++)
+      for (int i = 0; i < 2; i++)
+        beat_queue[3].push_back({1'(dir), 1'(dir), 6'd20, 8'd100});
+    for (int r = 6; r < 8; r++)
+      wait_retrained(r, t0, 2500, "after two large errors on a filter whose sample count had saturated");
     drain(3000);
   endtask
 
@@ -2016,6 +2138,7 @@ module mrc_tb;
   // All ranks drifted, subchannel 0 kept deferring by a stalled port
   task automatic test_rotation();
     longint base;
+    longint t0;
     set_limits(760, 760, 760);
     gen_rate = 60;
     gen_mix = '{40, 40, 20};
@@ -2036,7 +2159,6 @@ module mrc_tb;
       wait_until(rise0 + 150 + 40);
       ready_mode[0] = READY_HIGH;
     end
-    drain(4000);
     for (int r = 2; r < 8; r++)
       if (retrain_count[r] == 0)
         fail($sformatf("rank %0d never retrained while subchannel 0 kept deferring", r));
@@ -2044,6 +2166,195 @@ module mrc_tb;
       fail("a rank of the stalled subchannel was retrained");
     if (deferral_count[0] + deferral_count[1] == 0)
       fail("no deferral notice from the stalled subchannel");
+
+    // Port 0 flows again: its saturated classes drain and both ranks are retrained
+    t0 = cycle;
+    for (int i = 0; i < 5000 && (retrains_after(0, t0) == 0 || retrains_after(1, t0) == 0); i++)
+      tick();
+    for (int r = 0; r < 2; r++)
+      if (retrains_after(r, t0) == 0)
+        fail($sformatf("rank %0d not retrained after port 0 flowed again", r));
+    drain(4000);
+  endtask
+
+  // A deferral hands the sequencer on. Rank 0 holds one and must defer, because
+  // port 0 is stalled with its headers for more than eight epochs. Rank 4 holds
+  // the other and waits for a distant refresh. Rank 2 becomes due while no
+  // sequencer is free, and the deferral of rank 0 must pass its sequencer to
+  // rank 2, the next due rank after it, and not back to rank 0.
+  task automatic defer_turn();
+    longint t0;
+    longint s0;
+    t0 = cycle;
+    ready_mode[0] = READY_LOW;
+    header_queue.push_back(make_header(1, 0, 1'b0));
+    header_queue.push_back(make_header(1, 0, 1'b0));
+    for (int c = 0; c < 3; c++)
+      header_queue.push_back(make_header(0, c, 1'b0));
+    drift_word(0);
+    wait_lane_idle(0);
+    tick(40);
+    drift_word(4);
+    wait_lane_idle(2);
+    tick(40);
+    drift_word(2);
+    wait_lane_idle(1);
+    s0 = t0 + 620;
+    ref_pulse(0, s0);
+    ref_pulse(2, s0 + 220);
+    ref_pulse(4, s0 + 700);
+    wait_until(s0 + 20);
+    ready_mode[0] = READY_HIGH;
+    wait_retrained(2, t0, 600, "at its refresh after rank 0 deferred and freed a sequencer");
+    wait_retrained(4, t0, 1000, "at its refresh");
+    tick(200);
+    ref_pulse(0, cycle + 10);
+    wait_retrained(0, t0, 800, "after its old headers had left");
+    if (deferral_count[0] == 0)
+      fail("rank 0 did not defer with headers older than eight epochs");
+  endtask
+
+  // Old entries decide the check. A ring holds one header of class c that arrived
+  // d epochs (4 to 7) before the check, behind 70 young headers of another class,
+  // and that old header alone makes the check fail. Every arrival epoch is used
+  // for every class of every ring, with two rings of different ports at a time.
+  task automatic age_sweep();
+    for (int pair = 0; pair < 4; pair++) begin
+      int  ranks [2];
+      bit  left [3][8];
+      int  todo;
+      longint t0;
+      ranks[0] = pair;
+      ranks[1] = pair + 4;
+      for (int c = 0; c < 3; c++)
+        for (int i = 0; i < 8; i++)
+          left[c][i] = 1'b1;
+      todo = 24;
+
+      // Beats of a rank are discarded until its last commit has ended
+      tick(200);
+      for (int j = 0; j < 2; j++) begin
+        drift_word(ranks[j]);
+        wait_lane_idle(ranks[j] >> 1);
+      end
+      tick(160);
+      t0 = cycle;
+
+      while (todo > 0) begin
+        longint      t_arrive;
+        longint      rise;
+        int          epoch;
+        int          cls;
+        int          distance;
+        logic [63:0] old [2];
+
+        // Next arrival at phase 24 of an epoch that still has a class to do. The
+        // epoch counters start three edges after the core reset is released, and a
+        // header accepted at edge t enters its ring with the count of edge t + 2.
+        // Only the stimulus rests on this; a wrong guess moves the arrival epoch.
+        t_arrive = cycle + 12;
+        t_arrive += (24 - (t_arrive - core_rel_edge - 1) % 64 + 64) % 64;
+        cls = -1;
+        while (cls < 0) begin
+          epoch = int'(((t_arrive - core_rel_edge - 1) / 64) % 8);
+          for (int c = 0; c < 3; c++)
+            if (cls < 0 && left[c][epoch])
+              cls = c;
+          if (cls < 0)
+            t_arrive += 64;
+        end
+        left[cls][epoch] = 1'b0;
+        todo--;
+        distance = 4 + (epoch + cls + pair) % 4;
+
+        // Both ports stalled, the pin and skid registers filled from the other ring
+        for (int j = 0; j < 2; j++)
+          ready_mode[ranks[j] >> 1] = READY_LOW;
+        wait_until(t_arrive - 8);
+        for (int j = 0; j < 2; j++)
+          for (int n = 0; n < 2; n++)
+            header_queue.push_back(make_header(ranks[j] ^ 1, (cls + 1) % 3, 1'b0));
+        wait_until(t_arrive - 2);
+        for (int j = 0; j < 2; j++) begin
+          old[j] = make_header(ranks[j], cls, 1'b0);
+          header_queue.push_back(old[j]);
+        end
+        tick(2);
+        rise = find_accept(ranks[0], old[0]) + 2 + 64 * distance;
+        for (int j = 0; j < 2; j++)
+          ref_pulse(ranks[j], rise - 1 + j);
+        wait_until(rise - 150);
+        for (int n = 0; n < 70; n++)
+          for (int j = 0; j < 2; j++)
+            header_queue.push_back(make_header(ranks[j], (cls + 1) % 3, 1'b0));
+        wait_until(rise + 4);
+
+        // Drain before the next one
+        for (int j = 0; j < 2; j++)
+          ready_mode[ranks[j] >> 1] = READY_HIGH;
+        for (int i = 0; i < 400 && (rq[ranks[0]].size() > 0 || rq[ranks[1]].size() > 0); i++)
+          tick();
+        tick(30);
+      end
+
+      // Empty rings pass, which also clears the drift flags
+      for (int j = 0; j < 2; j++) begin
+        tick(200);
+        ref_pulse(ranks[j], cycle + 10);
+        wait_retrained(ranks[j], t0, 800, "with an empty ring after the age sweep");
+      end
+    end
+  endtask
+
+  // Saturation with many entries. A stalled ring takes 64 headers of class c in
+  // one epoch and 46 in the next. Eight epochs on, the first group has moved to
+  // the overflow count when the port starts to drain, one header per cycle, so a
+  // departure meets the move of the second group. While headers older than eight
+  // epochs remain the check must defer, and once the ring is empty it must pass.
+  task automatic overflow_sweep();
+    for (int r = 0; r < 8; r++)
+      for (int cls = 0; cls < 3; cls++) begin
+        int     k;
+        longint t0;
+        longint t_first;
+        k = r >> 1;
+        t0 = cycle;
+        tick(200);
+        drift_word(r);
+        wait_lane_idle(k);
+        tick(160);
+
+        ready_mode[k] = READY_LOW;
+        t_first = cycle + 12;
+        t_first += (64 - (t_first - core_rel_edge - 1) % 64) % 64;
+        wait_until(t_first - 8);
+        for (int n = 0; n < 2; n++)
+          header_queue.push_back(make_header(r ^ 1, cls, 1'b0));
+        wait_until(t_first - 2);
+        for (int n = 0; n < 110; n++)
+          header_queue.push_back(make_header(r, cls, 1'b0));
+        wait_until(t_first + 570);
+        ready_mode[k] = READY_HIGH;
+        wait_until(t_first + 590);
+        ready_mode[k] = READY_ALTERNATE;
+        ref_pulse(r, t_first + 690);
+        wait_until(t_first + 700);
+        ready_mode[k] = READY_HIGH;
+        for (int i = 0; i < 400 && rq[r].size() > 0; i++)
+          tick();
+        tick(150);
+        ref_pulse(r, cycle + 10);
+        wait_retrained(r, t0, 800, "with an empty ring after its class had saturated");
+      end
+  endtask
+
+  // Deferral turns, class ages and saturation at the lowest legal limits
+  task automatic test_ages();
+    set_limits(700, 700, 700);
+    defer_turn();
+    age_sweep();
+    overflow_sweep();
+    drain(3000);
   endtask
 
   // An unheld request against a notice and the other ring's post-hold backlog
@@ -2130,6 +2441,12 @@ module mrc_tb;
            end
         default: tick(urange(0, 40));
       endcase
+      // Stalled ports leave the output stages full when the reset comes
+      if (n == 0 || n == 4) begin
+        for (int k = 0; k < 4; k++)
+          ready_mode[k] = READY_LOW;
+        tick(30);
+      end
       header_queue.push_back(make_header(urange(0, 7), 0, 1'b0));
       core_reset(n == 4 ? 40 : 16);
       for (int k = 0; k < 4; k++)
@@ -2151,6 +2468,24 @@ module mrc_tb;
   // Each monitor reset alone at its minimum length
   task automatic test_reset_mon();
     longint t_reset [4];
+
+    // Quiet lanes: every FIFO word holds a folded beat when the lane is reset.
+    // Eight and then thirteen beats leave the write pointer off zero in at least
+    // one round, so a write side that kept its pointer would fold them again.
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 8 + 5 * round; i++)
+          beat_queue[k].push_back({1'b0, 1'(round), 6'(32 + i % 8), 8'd100});
+      for (int k = 0; k < 4; k++)
+        wait_lane_idle(k);
+      tick(40);
+      for (int k = 0; k < 4; k++)
+        mon_reset(k, 8);
+      tick(40);
+    end
+    for (int r = 0; r < 8; r++)
+      retrain_alone(r, "after the quiet monitor resets");
+
     gen_rate = 100;
     gen_mix = '{40, 40, 20};
     lanes_drifting(100);
@@ -2274,6 +2609,7 @@ module mrc_tb;
     win_hi_ns = 0.0;
     for (int r = 0; r < 8; r++) begin
       gen_weight[r] = 1;
+      gen_skip[r] = -1;
       ref_start[r] = NEVER;
       ref_prev[r] = NEVER;
       ref_period[r] = 0;
@@ -2319,11 +2655,12 @@ module mrc_tb;
 
     case (test_name)
       "workload":     cycle_budget = 30000;
-      "drift":        cycle_budget = 18000;
+      "drift":        cycle_budget = 26000;
       "config":       cycle_budget = 40000;
       "backpressure": cycle_budget = 16000;
-      "rotation":     cycle_budget = 22000;
+      "rotation":     cycle_budget = 26000;
       "contention":   cycle_budget = 10000;
+      "ages":         cycle_budget = 110000;
       "reset_core":   cycle_budget = 20000;
       "reset_mon":    cycle_budget = 16000;
       "reset_all":    cycle_budget = 20000;
@@ -2377,6 +2714,7 @@ module mrc_tb;
       "backpressure": test_backpressure();
       "rotation":     test_rotation();
       "contention":   test_contention();
+      "ages":         test_ages();
       "reset_core":   test_reset_core();
       "reset_mon":    test_reset_mon();
       default:        test_reset_all();
