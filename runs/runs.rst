@@ -49,3 +49,13 @@ record beside this file.
      -
      - 50,228 / 10,715 um2 (53%)
      - ``r03_placement``
+   * - b2, function checks
+     - 96f281a
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r05_mutants``

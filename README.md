@@ -35,6 +35,9 @@ estimates.
 | SLVT share of instances | <= 32% | 10.5% placed | p1, b776c90 |
 | Flops behind clock gates | >= 90% | 92.4% (synthesized netlist) | s1, b776c90 |
 | No control output unknown after reset (four-state) | 0 | 0 | `make four-state`, 5d1afb6 |
+| Scan shift through every chain | 21 of 21 | 21 of 21 (16 x 447 core, 4 x 171 monitor, 72 update) | `make scan-shift` on p1, 7ea9306 |
+| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, 96f281a |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, 96f281a |
 | Idle standard-cell power against full load | <= 15% | not measured | open |
 | core_clk skew and insertion | 80 ps, 350 ps | not measured, no clock tree yet | open |
 | upd_clk insertion to its pins | 420 ps | not measured | open |
@@ -51,7 +54,7 @@ Open items stand in [signoff/pending](signoff/pending).
 | `doc/` | specification (`spec.rst`), interface specification (`interface.rst`), design review (`design_review.rst`), layout picture |
 | `rtl/` | SystemVerilog, one module per file; `mrc.sv` is the top |
 | `macros/` | behavioural models of the two SRAM macros |
-| `tb/` | self-checking testbench, nine runs |
+| `tb/` | self-checking testbench, ten runs |
 | `model/` | reference model in Python, trace checker and its tests |
 | `constraints/` | SDC for `func` and `shift`, scan ports |
 | `flow/` | ORFS configuration and the project's hooks: synthesis, floorplan, pins, power grid, scan, checks |
@@ -73,7 +76,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/mrc.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants`, the
 model's tests, the flow through detailed placement (it stops on an
 unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
 an unconnected supply), the floorplan and scan check, `signoff run --early`
