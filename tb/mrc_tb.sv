@@ -273,6 +273,9 @@ module mrc_tb;
   int            drops_reported [4];
   stream_t       stream_q [$];
   int            codes_checked;
+  bit            word_touched [320];
+  int            initial_checked;
+  logic [63:0]   lost_headers [$];
   int            core_resets;
 
   // Update lanes
@@ -518,6 +521,8 @@ module mrc_tb;
 
   function automatic void scoreboard_reset();
     for (int r = 0; r < 8; r++) begin
+      foreach (rq[r][i])
+        lost_headers.push_back(rq[r][i].data);
       rq[r].delete();
       popped[r].delete();
       rises[r].delete();
@@ -546,6 +551,8 @@ module mrc_tb;
     power_up = (cycle == 0);
     rst_assert_edge = cycle;
     core_resets++;
+    for (int w = 0; w < 320; w++)
+      word_touched[w] = 1'b0;
     core_rel_edge = NEVER;
     for (int k = 0; k < 4; k++) begin
       upd_since_assert[k] = 0;
@@ -972,6 +979,11 @@ module mrc_tb;
       if (found < 0 && rq[r][i].data === d && rq[r][i].t_seen < 0)
         found = i;
     if (found < 0) begin
+      foreach (lost_headers[i])
+        if (lost_headers[i] === d) begin
+          fail($sformatf("port %0d offered %016h, which was accepted before a core reset and lost with it", k, d));
+          return;
+        end
       fail($sformatf("port %0d offered %016h, which was never accepted or was already released", k, d));
       return;
     end
@@ -1397,6 +1409,8 @@ module mrc_tb;
     else
       mon_edges_since_release[k]++;
     if (mon_valid[k] === 1'b1) begin
+      if (mon_data[k][13:8] <= 6'd39)
+        word_touched[(2 * k + int'(mon_data[k][14])) * 40 + int'(mon_data[k][13:8])] = 1'b1;
       b.t = cycle;
       b.d = mon_data[k];
       if (trace_on)
@@ -1469,6 +1483,15 @@ module mrc_tb;
     retr[r][$].last = cycle;
     retr[r][$].running = 1'b0;
     done_pending[r]++;
+
+    // A word without a beat since the last core reset still holds the initial codes
+    for (int b = 0; b < 40; b++)
+      if (!word_touched[r * 40 + b]) begin
+        initial_checked += 2;
+        if (strm_codes[k][2 * b] != 8'd128 || strm_codes[k][2 * b + 1] != 8'd128)
+          fail($sformatf("retrain of rank %0d: bit %0d has had no beat since the core reset but got codes read %0d write %0d (128 expected)",
+                         r, b, strm_codes[k][2 * b], strm_codes[k][2 * b + 1]));
+      end
     stream_last[r] = cycle;
     retrain_count[r]++;
     s.lane = k;
@@ -1622,8 +1645,8 @@ module mrc_tb;
       if (2 * upd_edges[k] < cycle - 8 - 2 * core_resets || 2 * upd_edges[k] > cycle + 8)
         fail($sformatf("upd_clk%0d made %0d rising edges in %0d core cycles", k, upd_edges[k], cycle));
 
-    $display("SUMMARY run %s: %0d cycles, %0d headers, %0d unheld (worst %0d cycles), %0d update codes checked",
-             test_name, cycle, accepted_total, unheld, worst, codes_checked);
+    $display("SUMMARY run %s: %0d cycles, %0d headers, %0d unheld (worst %0d cycles), %0d update codes checked, %0d held to their initial value",
+             test_name, cycle, accepted_total, unheld, worst, codes_checked, initial_checked);
     for (int r = 0; r < 8; r++)
       $display("SUMMARY rank %0d: %0d retrains, %0d deferrals, %0d done notices", r, retrain_count[r], deferral_count[r], done_count[r]);
     if (test_name == "workload") begin
@@ -2388,9 +2411,48 @@ module mrc_tb;
     drain(2000);
   endtask
 
-  // Core reset alone: mid-traffic, mid-stream, mid-commit, longer
+  // Core reset with quiet lanes. Every FIFO write pointer stands at five when the
+  // reset comes and no beat opens the capture clock during or after it, so a write
+  // side that kept its pointer would fold the five old beats again after the trim
+  // table initialization, and the next retrain of every rank would show it.
+  task automatic quiet_core_reset();
+    longint t0;
+    bit     all;
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 5; i++)
+        beat_queue[k].push_back({1'(i % 2), 1'(i / 2 % 2), 6'(8 + 7 * i), ((i % 2) == 0) ? 8'sd100 : -8'sd100});
+    for (int k = 0; k < 4; k++)
+      wait_lane_idle(k);
+    tick(FOLD_LAG + 40);
+    core_reset(16);
+    t0 = cycle;
+
+    // Every rank becomes due by the interval, with no beat at all
+    tick(200);
+    send_config(2, 1);
+    ref_periodic(600, 75, cycle + 100);
+    all = 1'b0;
+    for (int i = 0; i < 8000 && !all; i++) begin
+      tick();
+      all = 1'b1;
+      for (int r = 0; r < 8; r++)
+        if (retrains_after(r, t0) == 0)
+          all = 1'b0;
+    end
+    send_config(2, 0);
+    for (int r = 0; r < 8; r++)
+      if (retrains_after(r, t0) == 0)
+        fail($sformatf("rank %0d not retrained by the interval after the quiet core reset", r));
+    if (initial_checked < 640)
+      fail($sformatf("only %0d codes held to their initial value after the quiet core reset, 640 expected", initial_checked));
+    ref_stop();
+    tick(800);
+  endtask
+
+  // Core reset alone: quiet lanes, then mid-traffic, mid-stream, mid-commit, longer
   task automatic test_reset_core();
     longint t0;
+    quiet_core_reset();
     set_limits(800, 800, 800);
     gen_rate = 90;
     gen_mix = '{40, 40, 20};
@@ -2441,11 +2503,23 @@ module mrc_tb;
            end
         default: tick(urange(0, 40));
       endcase
-      // Stalled ports leave the output stages full when the reset comes
+      // Every port stalled with its pin and skid registers full, and every ring
+      // with a full output stage and more behind it, when the reset comes. The port
+      // keeps choosing during the reset and empties the output stages within four
+      // cycles, so a stage count that missed its reset but went on counting can't
+      // be seen at the pins; one that held its value through the reset is caught.
       if (n == 0 || n == 4) begin
         for (int k = 0; k < 4; k++)
           ready_mode[k] = READY_LOW;
-        tick(30);
+        for (int r = 0; r < 8; r++)
+          for (int i = 0; i < 5; i++)
+            header_queue.push_back(make_header(r, i % 3, 1'b0));
+        while (header_queue.size() > 0)
+          tick();
+        tick(12);
+        for (int k = 0; k < 4; k++)
+          if (rel_valid[k] !== 1'b1)
+            fail($sformatf("port %0d offers nothing while stalled with headers waiting", k));
       end
       header_queue.push_back(make_header(urange(0, 7), 0, 1'b0));
       core_reset(n == 4 ? 40 : 16);
@@ -2591,6 +2665,7 @@ module mrc_tb;
     accepted_in_window = 0;
     accepted_total = 0;
     codes_checked = 0;
+    initial_checked = 0;
     core_resets = 0;
     tag_counter = 0;
     gen_rate = 0;
@@ -2661,7 +2736,7 @@ module mrc_tb;
       "rotation":     cycle_budget = 26000;
       "contention":   cycle_budget = 10000;
       "ages":         cycle_budget = 110000;
-      "reset_core":   cycle_budget = 20000;
+      "reset_core":   cycle_budget = 26000;
       "reset_mon":    cycle_budget = 16000;
       "reset_all":    cycle_budget = 20000;
       default: begin
