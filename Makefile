@@ -23,6 +23,11 @@ SLOW_LIBS := $(foreach vt,L R SL,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_21112
 	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
 	$(foreach macro,$(MACROS),$(VIEWS)/$(macro)_slow.lib)
 
+FAST_LIBS := $(foreach vt,L R SL,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz) \
+	$(foreach macro,$(MACROS),$(VIEWS)/$(macro)_fast.lib)
+
 # The platform's list is replaced on the command line, because the platform sets it
 # with '='. DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -44,6 +49,9 @@ SYNTH_INPUTS     := $(FLOW_CONFIG) flow/synth.tcl flow/synth_summary.py $(RTL) $
 FLOORPLAN_INPUTS := flow/geometry.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/channel_blockages.tcl flow/pdn.tcl \
 	flow/check_constraints.tcl flow/check_sdc.tcl flow/check_supply.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/check_place.tcl
+CTS_INPUTS       := flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
+ROUTE_INPUTS     := flow/check_global_route.tcl
+FINAL_INPUTS     := flow/final_rc.tcl scripts/layout_image.py
 
 # Content stamps
 # A stage runs again only when the hash of its inputs, the previous stage's stamp and
@@ -63,7 +71,7 @@ define staged
 	fi
 endef
 
-.PHONY: all views synth floorplan place check-floorplan check-floorplan-fails early timing clean-flow \
+.PHONY: all views synth floorplan place cts route final clock-figures clock-figures-fails stage-figures check-floorplan check-floorplan-fails early timing clean-flow \
 	function model four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails targets ci
 
 all: place check-floorplan
@@ -84,6 +92,50 @@ floorplan: synth
 place: floorplan
 	$(call staged,place,$(PLACE_INPUTS) $(STAMPS)/floorplan,$(RESULTS)/3_place.odb,\
 		$(ORFS) do-place)
+
+cts: place
+	$(call staged,cts,$(CTS_INPUTS) $(STAMPS)/place,$(RESULTS)/4_cts.odb,\
+		$(ORFS) do-cts && $(MAKE) --no-print-directory stage-figures STAGE=4_cts)
+
+# Global route is judged by its own hook before the detailed router starts
+route: cts
+	$(call staged,route,$(ROUTE_INPUTS) $(STAMPS)/cts,$(RESULTS)/5_route.odb,\
+		$(ORFS) do-grt && $(MAKE) --no-print-directory stage-figures STAGE=5_1_grt && \
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		$(MAKE) --no-print-directory stage-figures STAGE=5_route)
+
+final: route
+	$(call staged,final,$(FINAL_INPUTS) $(STAMPS)/route,$(RESULTS)/6_final.gds,\
+		$(ORFS) do-finish do-gds && $(MAKE) --no-print-directory stage-figures STAGE=6_final && \
+		$(PYTHON) scripts/layout_image.py $(RESULTS)/6_final.gds doc/layout.png)
+
+# Timing at SS and FF, area and routing figures of one stage's database
+stage-figures:
+	@mkdir -p $(BUILD)/figures
+	set -o pipefail; for corner in slow fast; do \
+		STAGE=$(STAGE) CORNER=$$corner RESULTS=$(RESULTS) LOGS=$(LOGS) REPORTS=$(WORK)/reports/asap7/mrc/base \
+			SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+			openroad -exit -no_init -threads $(NUM_CORES) scripts/stage_figures.tcl || exit 1; \
+	done 2>&1 | tee $(BUILD)/figures/$(STAGE).log
+
+# Clock figures of the routed design at SS against the specification's targets
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+clock-figures:
+	@mkdir -p $(BUILD)/figures
+	set -o pipefail; ODB=$(CLOCK_ODB) LIB_FILES="$(SLOW_LIBS)" \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_figures.tcl 2>&1 | tee $(BUILD)/figures/clock.log
+
+# The figures must fail on a lane whose capture flop is moved away from its pins
+clock-figures-fails:
+	@mkdir -p $(BUILD)/checks
+	@ODB=$(CLOCK_ODB) openroad -exit -no_init scripts/clock_figures_bad.tcl > $(BUILD)/checks/clock_bad_make.log 2>&1 || \
+		{ cat $(BUILD)/checks/clock_bad_make.log; echo "clock-figures-fails: the bad database was not made"; exit 1; }
+	@ODB=$(BUILD)/checks/clock_bad.odb PARASITICS=placement LIB_FILES="$(SLOW_LIBS)" \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_figures.tcl > $(BUILD)/checks/clock_bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL capture_skew_lane0' $(BUILD)/checks/clock_bad.log; then \
+		echo "clock-figures-fails: the moved capture flop was caught"; \
+	else cat $(BUILD)/checks/clock_bad.log; echo "clock-figures-fails: expected a failing lane 0, got status $$status"; exit 1; fi
 
 # Placed timing per mode at the slow corner
 timing: place

@@ -58,3 +58,6 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/check_place.tcl
 export HOLD_SLACK_MARGIN     = 20
 export SETUP_SLACK_MARGIN    = 0
 export SKIP_REPORT_METRICS   = 1
+
+# Clock tree, routing and final stages
+include $(PROJECT)/flow/backend.mk
