@@ -59,3 +59,13 @@ record beside this file.
      -
      -
      - ``r05_mutants``
+   * - c1, clock tree and global route
+     - a8144f0
+     - global route (stopped by its own check)
+     - -77.7 (flow view)
+     - -4,728
+     - +9.9
+     - 0
+     -
+     - 61,571
+     - ``r04_clock_tree``

@@ -11,8 +11,9 @@ rank's requests meanwhile. It is one flat level, `mrc`, in ASAP7 at an
 
 ![Placed layout of mrc: four stacked ring pairs across the middle, trim tables in a column at the east edge](doc/layout.png)
 
-The picture is the placed database of commit b776c90 (run p1); routing has
-not been run yet.
+The picture is the placed database of commit b776c90 (run p1). The flow has
+been taken through the clock tree and global routing (run r04), but not yet
+through detailed routing, so there is no GDS.
 
 ## Targets and results
 
@@ -39,13 +40,39 @@ estimates.
 | RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, 96f281a |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, 96f281a |
 | Idle standard-cell power against full load | <= 15% | not measured | open |
-| core_clk skew and insertion | 80 ps, 350 ps | not measured, no clock tree yet | open |
+| core_clk skew and insertion | 80 ps, 350 ps | 132 ps, 544 ps after the tree, placement parasitics (miss) | r04, a8144f0 |
 | upd_clk insertion to its pins | 420 ps | not measured | open |
-| Monitor lane capture skew, update lane pin skew | 60 ps, 80 ps | not measured | open |
+| Monitor lane capture skew, update lane pin skew | 60 ps, 80 ps | 0.8 to 2.8 ps, 15 to 59 ps after the tree, placement parasitics | r04, a8144f0 |
 | Static IR drop per rail | 3% | not measured | open |
 | Sign-off in func and shift | SIGNOFF PASS | not run | open |
 
 Open items stand in [signoff/pending](signoff/pending).
+
+## Known weaknesses
+
+- Three mutants survive the bench: a flipped lowest bit of a ring's age
+  bound (it changes a decision only at a one-cycle boundary that the
+  specification leaves open), an arrival and a departure in one epoch
+  counted as two departures (it needs a narrow sequence once per epoch), and
+  a ring output-stage count without its reset (the release port pops the
+  stale entries during the reset, so it cannot be seen at the ports after a
+  reset of legal length).
+- The bench accepts, for each trim word, any filter state between the first
+  fold that could set the drift flag and the refresh, because the
+  specification leaves the prefetch's timing open. Codes of words that
+  receive beats right up to the prefetch are checked only within that
+  window.
+- The four-state simulation does not see a missing reset on a flop whose
+  next value is known when Icarus takes the else branch of an unknown
+  condition (a missing ``upd_valid`` reset was not caught).
+- The scan simulation checks shift only, not capture or fault coverage.
+- The clock tree misses the core_clk skew and insertion targets, and the
+  divider sits on the pin net at about 50 ps rather than on an early branch
+  at about 225 ps. Global routing with the fixed divider connection stopped
+  at -77.7 ps in the flow's two-corner view, while the same database meets
+  setup with the slow corner alone (+111 ps); the cause is not yet found.
+- The SRAM timing rests on the derived slow and fast views, so every figure
+  that involves a macro is an estimate.
 
 ## Repository
 
