@@ -78,7 +78,7 @@ Open items stand in [signoff/pending](signoff/pending).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface specification (`interface.rst`), design review (`design_review.rst`), layout picture |
+| `doc/` | the MRC block specification, the MRC interface specification, the design review, the layout picture |
 | `rtl/` | SystemVerilog, one module per file; `mrc.sv` is the top |
 | `macros/` | behavioural models of the two SRAM macros |
 | `tb/` | self-checking testbench, ten runs |
