@@ -78,7 +78,7 @@ Open items stand in [signoff/pending](signoff/pending).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the MRC block specification, the MRC interface specification, the design review, the layout picture |
+| `doc/` | the MRC block specification, the MRC interface specification, the integration notes, the design review, the layout picture |
 | `rtl/` | SystemVerilog, one module per file; `mrc.sv` is the top |
 | `macros/` | behavioural models of the two SRAM macros |
 | `tb/` | self-checking testbench, ten runs |
