@@ -51,7 +51,8 @@
       "+test=ages",
       "+test=reset_core +seed=5",
       "+test=reset_mon +seed=6",
-      "+test=reset_all +seed=7"
+      "+test=reset_all +seed=7",
+      "+test=idle"
     ]
   },
   "spec": "doc/spec.rst",

@@ -417,8 +417,12 @@ read is enabled by a synchronized pointer. Each such path is bounded to one
 core period, ignoring clock latency, and has no hold check.
 
 The divider's flop is clocked from an early branch near the root of the
-core_clk tree, about 225 ps after the clock pin, so that ``upd_clk`` reaches
-its pins within the 420 ps limit. It is not counted in the core_clk skew
+core_clk tree. The branch is chosen so that the update lane registers, which
+take data from core registers, see ``upd_clk`` when the core registers see
+``core_clk`` on average. The plan expected that branch about 225 ps after the
+clock pin. Because the divider, its buffer and the ``upd_clk`` tree take
+about 360 ps at SS, the branch is the pin's own net, and ``upd_clk`` still
+reaches its pins within the 420 ps limit. It is not counted in the core_clk skew
 figure and it is not on a scan chain. It runs in both modes and through a
 core reset. In the first cycle after the core reset ends it is loaded with
 zero, which makes its phase known in a four-state simulation and does not

@@ -3,7 +3,7 @@
 # Clock tree
 # Timing repair runs in the hook, after the SDC is read again with the tree built.
 export PRE_CTS_TCL            = $(PROJECT)/flow/clock_tree.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/clock_tree_repair.tcl
 export MRC_SDC_FILE           = $(PROJECT)/constraints/func.sdc

@@ -11,6 +11,33 @@ set_wire_rc -clock -layer M5
 set ::mrc_sram_gates {}
 set ::mrc_divider ""
 
+# Clock gates in SLVT
+# Every gated register sits behind a unit gate and a leaf gate, so the gates' own
+# delay counts twice in the insertion. Synthesis maps them to ICGx1 in RVT (about
+# 50 ps at SS into a buffer). The unit gates, which the wrappers name u_icg and
+# which drive a whole unit's subtree, become ICGx4 in SLVT; the leaf gates keep
+# their drive in SLVT. The tree's buffers are SLVT too (CTS_BUF_LIST).
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx(\d+)_ASAP7_75t_[LR]$} $master -> drive]} {
+    continue
+  }
+  if {[string match *.u_icg [$inst getName]]} {
+    set drive 4
+  }
+  set target [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_SL]
+  if {$target eq "NULL"} {
+    utl::error FLW 965 "no master ICGx${drive}_ASAP7_75t_SL for [$inst getName]"
+  }
+  $inst swapMaster $target
+  incr swapped
+}
+if {$swapped < 400} {
+  utl::error FLW 966 "swapped $swapped clock gates to SLVT, expected over 400"
+}
+puts "Clock tree: $swapped clock gates in SLVT"
+
 # SRAM clock gates leave the tree while it is built
 # The builder would put the SRAM pins behind them on a macro tree of their own,
 # clocked well ahead of the registers around the macros. The gates are hung on

@@ -41,11 +41,11 @@ if {[llength $leaves] == 0} {
   utl::error FLW 964 "core_clk has no register leaves after the tree"
 }
 
-# Each SRAM gate, at four times the drive, on the register tree next to it
+# Each SRAM gate, at four times the drive in SLVT, on the register tree next to it
 # An ICGx1 driving a macro clock pin takes about 200 ps at SS, and a leaf net
 # plus that gate clocked the rings 300 ps after their flops. The stronger gate
 # goes one level up, on the net that feeds the nearest leaf buffer.
-set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach name $::mrc_sram_gates {
   set inst [$block findInst $name]
   lassign [$inst getLocation] gate_x gate_y
@@ -70,7 +70,8 @@ foreach name $::mrc_sram_gates {
   puts [format "Clock tree: %s on %s, above %s" $name [$trunk getName] [$best getName]]
 }
 
-# The divider on the pin's own net, the earliest branch of core_clk
+# The divider starts on the pin's own net. Its branch is chosen once the tree is
+# timed, below.
 [[$block findInst $::mrc_divider] findITerm CLK] connect $root
 
 # Constraints with the tree in place: propagated clocks, and port budgets from the
@@ -144,6 +145,86 @@ while {1} {
 }
 puts [format "Clock tree: %d delay buffers removed, ungated registers at %.1f ps, gated at %.1f ps on average" \
   $removed $ungated_mean $gated_mean]
+
+# Early branch for the divider
+# The update lane registers take data from core registers, so upd_clk should reach
+# them when core_clk reaches the core registers on average. The delay from the
+# divider's clock pin to those registers is fixed by the divider, its buffer and the
+# upd_clk tree, so the divider's clock pin should see the core registers' mean
+# minus that delay (about 225 ps in the plan). Of the ungated buffer nets of the
+# register tree within 60 um of the divider, it joins the one whose arrival is
+# closest to that.
+proc tree_nets {block root} {
+  set nets {}
+  set todo [list $root]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend todo $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+set divider_inst [$block findInst $::mrc_divider]
+set divider_clock "$::mrc_divider/CLK"
+set upd_pins [all_registers -rise_clock upd_clk -clock_pins]
+if {[llength $upd_pins] == 0} {
+  utl::error FLW 972 "no registers on upd_clk after the tree"
+}
+set core_pins {}
+foreach pin [concat $ungated_pins $gated_pins] {
+  if {[get_full_name $pin] ne $divider_clock} {
+    lappend core_pins $pin
+  }
+}
+set core_mean [mean_arrival $core_pins]
+set divider_to_registers [expr {[mean_arrival $upd_pins] - [get_property [get_pins $divider_clock] arrival_max_rise]}]
+set wanted [expr {$core_mean - $divider_to_registers}]
+lassign [$divider_inst getLocation] divider_x divider_y
+set best ""
+set best_error 0.0
+set best_arrival 0.0
+foreach net [tree_nets $block $root] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$net eq $root} {
+    # the divider is on the root net now
+    set arrival [get_property [get_pins $divider_clock] arrival_max_rise]
+  } elseif {$driver eq ""} {
+    continue
+  } else {
+    lassign [$driver getLocation] x y
+    if {(abs($x - $divider_x) + abs($y - $divider_y)) / double($dbu) > 60.0} {
+      continue
+    }
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+  }
+  set error [expr {abs($arrival - $wanted)}]
+  if {$best eq "" || $error < $best_error} {
+    set best $net
+    set best_error $error
+    set best_arrival $arrival
+  }
+}
+[$divider_inst findITerm CLK] disconnect
+[$divider_inst findITerm CLK] connect $best
+estimate_parasitics -placement
+puts [format "Clock tree: divider on %s at %.1f ps (wanted %.1f ps); update registers at %.1f ps, core registers at %.1f ps on average" \
+  [$best getName] $best_arrival $wanted [mean_arrival $upd_pins] $core_mean]
 
 # SRAM clocks within 30 ps of the registers: a gate that still clocks its macro
 # later than that moves up the tree, one buffer level at a time

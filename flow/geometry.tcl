@@ -57,3 +57,42 @@ set mouth_depth 5.0
 proc snap {value origin pitch} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
+
+# Macro row, nearest to y, at which the macro's M4 pins lie on M4 tracks
+# Both SRAMs have their pins 12 nm off the track phase at most row positions, and
+# the detailed router then finds no access to them (DRT-0255). Rows and tracks
+# repeat together every few micrometres, so the macro moves by at most that much.
+proc snap_to_pin_tracks {y master origin row_height} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+  set pin_y ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$pin_y eq ""} {
+            set pin_y $centre
+          } elseif {($centre - $pin_y) % $track_pitch != 0} {
+            utl::error FLW 904 "[$master getName]: M4 pins on different track phases"
+          }
+        }
+      }
+    }
+  }
+  set row [expr {round($row_height * $dbu)}]
+  set base [expr {round(($y - $origin) / $row_height)}]
+  for {set step 0} {$step <= 100} {incr step} {
+    foreach rows [list [expr {$base - $step}] [expr {$base + $step}]] {
+      set candidate [expr {round($origin * $dbu) + $rows * $row}]
+      if {($candidate + $pin_y - $track_origin) % $track_pitch == 0} {
+        return [expr {$candidate / double($dbu)}]
+      }
+    }
+  }
+  utl::error FLW 905 "[$master getName]: no row within 100 of $y puts its pins on M4 tracks"
+}

@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
     set x [expr {$slot_x1 - $macro_keepout - $ring_width}]
     set y [expr {$rank == 0 ? $ring_top - $ring_height : $ring_bottom}]
     set x [snap $x $core_x0 $site_width]
-    set y [snap $y $core_y0 $row_height]
+    set y [snap_to_pin_tracks $y $ring_master $core_y0 $row_height]
     # R0 keeps the west-edge pins facing west, toward the logic channel
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     incr rings
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     }
     lassign [lindex $lane_segments $lane] segment_y0 segment_y1
     set x [snap $trim_x $core_x0 $site_width]
-    set y [snap [expr {($segment_y0 + $segment_y1 - $trim_height) / 2.0}] $core_y0 $row_height]
+    set y [snap_to_pin_tracks [expr {($segment_y0 + $segment_y1 - $trim_height) / 2.0}] $trim_master $core_y0 $row_height]
     # Pins west, toward the tracker
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     incr tables

@@ -1,10 +1,14 @@
-include = "signoff/mrc.limits.toml"
+include = ["signoff/mrc.limits.toml", "signoff/mrc_bumps.toml"]
 design = "design.json"
 patience = 4
 
+# An earlier stage's database can be judged while the flow runs (-D stage=4_cts)
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/mrc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mrc/base/6_final.odb"
+odb = "build/flow/results/asap7/mrc/base/$stage.odb"
 gds = "build/flow/results/asap7/mrc/base/6_final.gds"
 
 # Hold rings
@@ -21,6 +25,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 lib = { slow = "build/views/fakeram7_128x64_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64_fast.lib" }
 model = ["macros/fakeram7_128x64.sv"]
 
+# Power over the sustained workload's steady state, after reset and warm-up
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -35,3 +44,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# Clock-domain crossings in func
+# Each monitor lane's FIFO pointers, drop count and the tracker's init flag cross
+# through two-flop synchronizers. The drop count's top bit equals the Gray code's,
+# so synthesis keeps one register under the binary name in some lanes.
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_sub[*].u_capture.write_gray", "g_sub[*].u_capture.drop_gray", "g_sub[*].u_capture.drop_binary[3]", "g_sub[*].u_tracker.read_gray", "g_sub[*].u_tracker.init_done"]
+reason = "Gray-coded FIFO pointers and drop count, one bit changing per write or drop; init_done is a level held until the next core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_first", "u_core_reset.u_second", "g_sub[*].u_capture.u_core_reset_sync.u_first", "g_sub[*].u_capture.u_core_reset_sync.u_second", "g_sub[*].u_update.u_upd_reset_sync.u_first", "g_sub[*].u_update.u_upd_reset_sync.u_second"]
+reason = "asynchronous assertion, release synchronized in the core, update and each monitor domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["mon_rst_n*"]
+to = ["g_sub[*].u_capture.u_lane_reset_sync.u_first", "g_sub[*].u_capture.u_lane_reset_sync.u_second", "g_sub[*].u_tracker.u_mon_reset_sync.u_first", "g_sub[*].u_tracker.u_mon_reset_sync.u_second"]
+reason = "asynchronous assertion, release synchronized in the lane's own domain and in the core's copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_sub[*].u_capture.fifo_words"]
+to = ["g_sub[*].u_tracker.beat_word"]
+reason = "FIFO words are read only at slots that the synchronized write pointer shows as written, and a slot is not written again until the synchronized read pointer has passed it"

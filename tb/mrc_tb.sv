@@ -7,6 +7,7 @@ module mrc_tb;
   localparam int REF_LEN = 236;
   localparam int FOLD_LAG = 40;
   localparam int WORKLOAD_WINDOW = 20000;
+  localparam int IDLE_WINDOW = 12480;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RULE = 1;
@@ -1657,6 +1658,10 @@ module mrc_tb;
       $display("FIGURE workload_window_start_ns %0.3f", win_lo_ns);
       $display("FIGURE workload_window_end_ns %0.3f", win_hi_ns);
     end
+    if (test_name == "idle") begin
+      $display("FIGURE idle_window_start_ns %0.3f", win_lo_ns);
+      $display("FIGURE idle_window_end_ns %0.3f", win_hi_ns);
+    end
     if (test_name == "contention") begin
       if (probes < 20 || probe_worst < 6)
         fail($sformatf("only %0d unheld probes, worst %0d cycles: the probes never met the backlog", probes, probe_worst));
@@ -2641,6 +2646,54 @@ module mrc_tb;
     drain(3000);
   endtask
 
+  // Standby: refresh and clocks running, no headers, one small beat per lane in
+  // every 64 monitor cycles, so no rank drifts and the ports stay quiet
+  task automatic test_idle();
+    int     spacing;
+    int     beats [4];
+    longint start;
+
+    spacing = int'(64.0 * 2.5 / core_period);
+    for (int k = 0; k < 4; k++)
+      beats[k] = 0;
+    ref_periodic(3120, 390, cycle + 300);
+    start = cycle;
+    win_lo = start + 512;
+    win_hi = win_lo + IDLE_WINDOW;
+
+    while (cycle < win_hi + 256) begin
+      for (int k = 0; k < 4; k++)
+        if ((cycle - start) % spacing == 32 * k) begin
+          if (beat_queue[k].size() > 0)
+            fail($sformatf("monitor lane %0d did not send its idle beat within %0d cycles", k, spacing));
+          beat_queue[k].push_back({1'(urange(0, 1)), 1'(urange(0, 1)), 6'(urange(0, 39)), 8'(urange(-3, 3))});
+          if (cycle > win_lo && cycle <= win_hi)
+            beats[k]++;
+        end
+      tick();
+      if (hdr_ready !== 1'b1)
+        fail("hdr_ready not high while idle");
+      if (rel_valid !== 4'h0)
+        fail($sformatf("release ports offered %b while idle", rel_valid));
+      if (upd_valid !== 4'h0)
+        fail($sformatf("update lanes sent %b while idle", upd_valid));
+    end
+
+    for (int k = 0; k < 4; k++)
+      if (beats[k] != IDLE_WINDOW / spacing && beats[k] != IDLE_WINDOW / spacing + 1)
+        fail($sformatf("monitor lane %0d sent %0d idle beats in the window", k, beats[k]));
+    for (int r = 0; r < 8; r++)
+      if (retrain_count[r] != 0 || deferral_count[r] != 0)
+        fail($sformatf("rank %0d was retrained %0d times and deferred %0d times while idle", r, retrain_count[r], deferral_count[r]));
+
+    // Gated clocks must wake for the first header after the standby
+    for (int r = 0; r < 8; r++) begin
+      header_queue.push_back(make_header(r, r % 3, 1'b0));
+      tick(20);
+    end
+    drain(600);
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2739,6 +2792,7 @@ module mrc_tb;
       "reset_core":   cycle_budget = 26000;
       "reset_mon":    cycle_budget = 16000;
       "reset_all":    cycle_budget = 20000;
+      "idle":         cycle_budget = 16000;
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL");
@@ -2792,6 +2846,7 @@ module mrc_tb;
       "ages":         test_ages();
       "reset_core":   test_reset_core();
       "reset_mon":    test_reset_mon();
+      "idle":         test_idle();
       default:        test_reset_all();
     endcase
     finish_run();

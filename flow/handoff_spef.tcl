@@ -1,0 +1,33 @@
+# Hand-off parasitics of mrc at one corner
+
+if {![info exists ::env(CORNER)] || $::env(CORNER) eq ""} {
+  error "handoff_spef: CORNER is not set"
+}
+set corner $::env(CORNER)
+set odb_file build/flow/results/asap7/mrc/base/6_final.odb
+if {[info exists ::env(ODB)]} {
+  set odb_file $::env(ODB)
+}
+set rules [expr {[info exists ::env(RCX_RULES)] ? $::env(RCX_RULES) : "$::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules"}]
+foreach input [list $odb_file $rules] {
+  if {![file exists $input]} {
+    error "handoff_spef: $input is missing"
+  }
+}
+set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/handoff"}]
+file mkdir $out
+
+read_db $odb_file
+
+# The kit ships one set of extraction rules, so the corners' SPEF files are alike
+# and the corners differ in their Liberty only.
+set spef $out/mrc_$corner.spef
+file delete $spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+
+# A database without detailed routing extracts nothing and writes no file, with a warning only
+if {![file exists $spef] || [file size $spef] == 0} {
+  error "handoff_spef: no parasitics were extracted from $odb_file"
+}
