@@ -69,8 +69,18 @@ drop within what is left of the chip's budget.
 Status of the hand-off
 ----------------------
 
-The block has been placed and taken through the clock tree and global
-routing, but not yet through detailed routing. The GDS, the abstract (LEF),
-the timing model (Liberty), the routed netlist and the SPEF are not yet
-produced, and the design is not signed off. The open items are listed in
+The block has been routed to GDS and taken through a whole sign-off run in
+both modes, which it does not yet pass. ``make handoff`` writes the hand-off
+views of the routed database into ``build/handoff``: the GDS, an abstract
+LEF with every used layer blocked over the outline, the netlist without
+physical-only cells, a SPEF for each corner (the kit has one set of
+extraction rules, so the three are the same extraction), the SDC of both
+modes, and a Liberty timing model for each mode and corner, each written in
+an OpenROAD session of its own and without the ports' driving cell.
+
+The timing models have no arcs for ``upd_validK`` and ``upd_dataK``, because
+the timing model writer cannot follow the block's own divided clock. Those
+outputs are specified against the forwarded clocks instead (MRC interface
+specification, Update beats), and the top must time them from that
+specification. The block is not signed off, and its open items are listed in
 the repository's list of open items.

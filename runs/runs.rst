@@ -69,3 +69,33 @@ record beside this file.
      -
      - 61,571
      - ``r04_clock_tree``
+   * - r06, clock tree (SLVT gates and buffers)
+     - c128150
+     - clock tree, placement parasitics
+     - -7.0
+     - -37.5
+     - +17.6 SS, -17.5 FF
+     -
+     -
+     - 59,086 / 7,860 um2
+     - ``r06_routing``
+   * - r06, global route
+     - c128150
+     - global route
+     - -9.1
+     - -52.5
+     - +27.9 SS, +10.0 FF
+     - 0
+     -
+     - 59,495 / 7,890 um2
+     - ``r06_routing``
+   * - r06, routed (s1, whole sign-off)
+     - c128150
+     - GDS, whole sign-off
+     - +59.1
+     - 0
+     - +4.6 func, -204.4 shift
+     - 0
+     - 0
+     - 59,495 / 7,890 um2
+     - ``r06_routing``

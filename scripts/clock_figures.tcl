@@ -59,6 +59,12 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The timer sees the extraction only once it is read back as SPEF
+  set spef_copy [file join [pwd] build figures [pid].spef]
+  file mkdir [file dirname $spef_copy]
+  write_spef $spef_copy
+  read_spef $spef_copy
+  file delete $spef_copy
 }
 puts "Parasitics: $parasitics"
 report_worst_slack -max

@@ -6,9 +6,9 @@ import sys
 
 import klayout.lay as lay
 
-# Layers shown: M2 to M7 and the cell outlines. M1 and the straps above M7
+# Layers shown: M4 to M7 and the outline. M1 to M3, the cell outlines and the straps above M7
 # would hide the signal routing.
-SHOWN = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0), (100, 0)}
+SHOWN = {(40, 0), (50, 0), (60, 0), (70, 0), (235, 0)}
 LIMIT_BYTES = 300 * 1024
 
 parser = argparse.ArgumentParser()

@@ -33,10 +33,20 @@ if {[string match 3_* $stage] || [string match 4_* $stage]} {
     set parasitics "placement (no global routes stored)"
     estimate_parasitics -placement
   }
+} elseif {[file exists $::env(RESULTS)/$stage.spef]} {
+  # The flow's own extraction of the final layout
+  set parasitics "$stage.spef"
+  read_spef $::env(RESULTS)/$stage.spef
 } else {
   set parasitics extracted
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The timer sees the extraction only once it is read back as SPEF
+  set spef_copy [file join [pwd] build figures [pid].spef]
+  file mkdir [file dirname $spef_copy]
+  write_spef $spef_copy
+  read_spef $spef_copy
+  file delete $spef_copy
 }
 
 set figures [dict create]

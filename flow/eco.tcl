@@ -1,0 +1,188 @@
+# ECO on the routed mrc: the last sign-off misses of the routed database
+#   ECO_IN   routed database without the patch
+#   ECO_OUT  patched and routed database
+#   SLOW_LIB_FILES, FAST_LIB_FILES
+# Run from the project root.
+
+foreach name {ECO_IN ECO_OUT SLOW_LIB_FILES FAST_LIB_FILES} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: $name is not set"
+  }
+}
+if {![file exists $::env(ECO_IN)]} {
+  error "eco: $::env(ECO_IN) is missing"
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Shift mode: the lane inputs are timed at their pins with no hold margin there
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+remove_fillers
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M4-M7
+global_route -start_incremental
+estimate_parasitics -placement
+
+# Cells placed before the patch stay where they are
+set original_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend original_cells $inst
+  }
+}
+
+# Slew near the limit
+# Sign-off's extraction put two pins 3 ps over the SDC's 320 ps at SS, where the
+# placement estimate reads 289 ps. Drivers whose estimate is over 85% of the limit
+# are sized up one step. Slews are the same in both modes, and are read before any
+# cell is inserted, since the estimate after insert_buffer leaves out the wires.
+set upsized {}
+foreach output [get_pins -hierarchical * -filter "direction == output"] {
+  set slew [get_property $output slew_max]
+  if {$slew eq "" || $slew < 0.85 * 320.0} {
+    continue
+  }
+  set cell [get_cells -of_objects $output]
+  if {![regexp {^(SDFH|DFFHQN|BUF|INV)x(\d+)(f?)_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> kind drive suffix vt]} {
+    continue
+  }
+  set bigger [[ord::get_db] findMaster ${kind}x[expr {$drive + 1}]_ASAP7_75t_$vt]
+  if {$bigger eq "NULL"} {
+    continue
+  }
+  # odb keeps the brackets of a flat name escaped
+  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+  if {$inst eq "NULL"} {
+    error "eco: [get_full_name $cell] is not in the database"
+  }
+  $inst swapMaster $bigger
+  lappend upsized $inst
+}
+puts "ECO: [llength $upsized] drivers sized up for slew"
+estimate_parasitics -placement
+
+# Lane capture hold
+# The capture flops sit at the pins behind the lane's clock tree, about 200 ps
+# after mon_clk at the pin at SS. In shift the lane data may change right at the
+# pin's edge, so each capture flop's D input gets matched delay cells, the same
+# number on every input of a lane. The functional window leaves about 700 ps of
+# setup to spare.
+set capture_pins {}
+foreach port [get_ports {mon_valid* mon_data*}] {
+  foreach pin [get_pins -of_objects [get_nets [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getName]] -filter "direction == input"] {
+    set buffer_out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    foreach load [get_pins -of_objects [get_nets -of_objects $buffer_out] -filter "direction == input"] {
+      if {[regexp {^S?DF} [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend capture_pins [get_full_name $load]
+      }
+    }
+  }
+}
+if {[llength $capture_pins] != 68} {
+  error "eco: found [llength $capture_pins] capture flop inputs, expected 68"
+}
+proc worst_capture_hold {pins corner} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach path [find_timing_paths -path_delay min -to [get_pins $pin] -corner $corner] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+set delay_cell HB4xp67_ASAP7_75t_R
+set stages 0
+set index 0
+while {[worst_capture_hold $capture_pins fast] < 20.0 || [worst_capture_hold $capture_pins slow] < 20.0} {
+  if {$stages == 8} {
+    error "eco: lane capture hold still misses after 8 delay cells"
+  }
+  foreach pin $capture_pins {
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+      -buffer_name eco_lane_delay_$index -net_name eco_lane_net_$index
+    incr index
+  }
+  incr stages
+  estimate_parasitics -placement
+}
+puts [format "ECO: %d delay cells ahead of each capture flop, capture hold in shift %.1f ps at FF and %.1f ps at SS" \
+  $stages [worst_capture_hold $capture_pins fast] [worst_capture_hold $capture_pins slow]]
+
+# Port buffers on the scan ports
+# Scan stitching came after the flow buffered the ports, so some scan_in ports
+# reach flops directly.
+set port_buffers 0
+foreach port [get_ports {scan_in* scan_out*}] {
+  set net [get_nets [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getName]]
+  set direction [get_property $port direction]
+  set side [expr {$direction eq "input" ? "input" : "output"}]
+  set buffered 1
+  foreach pin [get_pins -of_objects $net -filter "direction == $side"] {
+    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [get_full_name $port]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name eco_port_$name -net_name eco_port_net_$name
+  incr port_buffers
+}
+puts "ECO: $port_buffers scan port buffers"
+
+
+# Legalize only the new and resized cells
+foreach inst $original_cells {
+  $inst setPlacementStatus LOCKED
+}
+foreach inst [concat $upsized [$block getInsts]] {
+  if {[lsearch -exact $upsized $inst] >= 0 || [string match eco_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $original_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute what the patch touched: every net on a new or resized cell
+set touched {}
+foreach inst [$block getInsts] {
+  if {[string match eco_* [$inst getName]] || [lsearch -exact $upsized $inst] >= 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $touched] nets to reroute"
+global_route -end_incremental
+detailed_route -verbose 1 -droute_end_iter 30
+
+# Fill and supplies
+filler_placement "FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL"
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUT)
+puts "ECO: written $::env(ECO_OUT)"

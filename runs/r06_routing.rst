@@ -1,0 +1,124 @@
+First routed design and whole sign-off
+======================================
+
+This run took the full design from the synthesized netlist to GDS with
+``make final`` (8 threads), then through a whole ``signoff run`` in both
+modes, and patched the misses that sign-off found with a scripted ECO on the
+routed database (``flow/eco.tcl``, ``make eco``). The flow settings are those
+of commit c128150; the ECO and the figure scripts followed.
+
+Changes to the clock tree
+-------------------------
+
+The run r04 tree missed insertion (544 ps) and skew (132 ps) at SS, and
+every gated register sat behind two ICGx1 gates in RVT, each about 50 ps into
+its subtree. Before the tree is built, every clock gate now becomes SLVT, the
+unit gates (the wrappers' ``u_icg``) at four times the drive, and the tree's
+buffers are BUFx12 in SLVT. The clock-gate and buffer cells are under 1% of
+the instances, so the SLVT share hardly moves.
+
+The divider now joins the branch of the register tree that puts the update
+lane registers at the core registers' mean arrival, rather than a fixed
+branch. The divider, its buffer and the ``upd_clk`` tree take about 360 ps at
+SS, so that branch is the pin's own net, and the update registers then arrive
+19 ps after the core registers' mean (398 against 379 ps, placement
+parasitics). The global-route view of this run put setup between registers
+at 0 ps or better, while the worst path over all was -39.1 ps on port paths.
+The r04 gate had counted paths from registers to ports too, which is the
+likely cause of its stop at -77.7 ps, but that database was not kept to
+confirm it.
+The global-route gate now judges register-to-register paths only and leaves
+port paths to sign-off, which times one corner at a time.
+
+.. list-table:: core_clk at SS, ``scripts/clock_figures.tcl``
+   :header-rows: 1
+
+   * - Database
+     - Parasitics
+     - Insertion (ps)
+     - Skew (ps)
+   * - r04, after the tree
+     - placement
+     - 544
+     - 132
+   * - this run, after the tree
+     - placement
+     - 441
+     - 83
+   * - this run, routed
+     - the flow's SPEF
+     - 415
+     - 89
+
+Detailed routing and the SRAM pins
+----------------------------------
+
+The first detailed route stopped in its first pass with DRT-0255 at the west
+edge of every ring column:
+
+.. code-block:: text
+
+   Failed to find a path between pin g_ring\[1\].u_ring.u_ram.u_macro/wdata_in[31] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net net3953 in worker of routeBox ( 15960 39900 ) ( 19950 43890 ).
+
+Both SRAMs have their 24 nm M4 pins 12 nm off the M4 track phase (tracks at
+12 + 48k nm, pin centres at 12 mod 48 from the macro's origin), and the
+macros had been snapped to the 270 nm row grid only. Macro placement now
+moves each SRAM to the nearest row on which its pins lie on tracks
+(``snap_to_pin_tracks`` in ``flow/geometry.tcl``); rows and tracks coincide
+every 2.16 um, so no macro moved by more than 1.08 um. The second route
+converged to 0 violations in its fourth pass (19,467 after the first, 2,382,
+1,611, then 0), 93 minutes for global and detailed routing.
+
+Whole sign-off on the routed database
+-------------------------------------
+
+``signoff run signoff/mrc.toml`` on the routed database of this run, before
+the ECO (24 minutes at ``-j 8``):
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 2 pins over; worst _57113_/A 0.3232 ns (at most 0.32)
+                      port_buffers: 12 ports meet logic with no buffer or pad between: scan_in[14], ...
+   FAIL  slack        hold/shift/SS: -0.2044 ns, mon_data0[14] to g_sub[0].u_capture.capture_data[14]; 68 of 17204 endpoints miss
+   FAIL  rtl          registers: 3978 of 7780 registers' next states differ from the RTL
+   PASS  drc, lvs, routing, grid, placement, macros, power, ir, gatesim, equiv,
+         crossings, structure, clocks, sdc, constrained, exceptions, corners,
+         parasitics, bench, coverage, mutants, design, size, lock, goals
+   SIGNOFF FAIL mrc (not signed off): 25 passed; failed: rtl, slack, electrical, record
+
+Setup met at every corner in both modes (+59 ps at SS in func), and hold met
+in func. The hold misses in shift are the 68 capture flops of the monitor
+lanes. The specification times the lane inputs at their own pins in shift
+with no hold margin, and the capture flops see ``mon_clk`` about 215 ps after
+the pin, behind the padding that the tree builder put ahead of the lane's
+ungated capture registers. The twelve unbuffered ports are scan ports that
+scan stitching connected after the flow had buffered the ports.
+
+The ECO
+-------
+
+``flow/eco.tcl`` reads the routed database, sizes up the one driver whose
+estimated slew is over 85% of the 320 ps limit, puts the same number of
+HB4xp67 delay cells ahead of each capture flop until capture hold in shift is
+at least 20 ps at FF and SS, buffers every scan port that meets logic
+directly, legalizes only the new and resized cells, and reroutes their nets
+incrementally. Five cells an input were needed (estimate: +50 ps at FF,
++165 ps at SS), which leaves the functional window about 350 ps of setup.
+
+Not done or unchecked
+---------------------
+
+The ``rtl`` check fails: after the proof, seven registers differ from the RTL
+(four named ``age_saturated``, ``u_scheduler.interval_count[0]`` and ``[1]``,
+``u_scheduler.interval_due[1]``), three are undecided, and 3,971 more are left
+unmatched. ``equiv`` proves the final netlist equal to the synthesized one,
+and the bench passes on both netlists (``gatesim``), but neither compares the
+synthesized netlist with the RTL, so the cause is open: a synthesis fault or
+a mismatch in how the registers are paired.
+
+The project's own figure scripts extracted parasitics in the session and
+timed with them without reading them back, which left most wires out: they
+read hold -66.6 ps and setup +192.7 ps at SS where the flow's SPEF gives
++4.5 ps and +36.6 ps. They now write and read the extraction back as SPEF,
+and the stage figures read the flow's SPEF where there is one.
