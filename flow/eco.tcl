@@ -75,9 +75,10 @@ estimate_parasitics -placement
 # Lane capture hold
 # The capture flops sit at the pins behind the lane's clock tree, about 200 ps
 # after mon_clk at the pin at SS. In shift the lane data may change right at the
-# pin's edge, so each capture flop's D input gets matched delay cells, the same
-# number on every input of a lane. The functional window leaves about 700 ps of
-# setup to spare.
+# pin's edge, so each capture flop's D input gets a chain of buffers, the same
+# length on every input of a lane. The functional window leaves about 700 ps of
+# setup to spare. The chain is of BUFx2: the platform bars the *xp* cells, and
+# with HB4xp67 the router was left with 1,964 M1 and 1,505 M2 spacing errors.
 set capture_pins {}
 foreach port [get_ports {mon_valid* mon_data*}] {
   foreach pin [get_pins -of_objects [get_nets [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getName]] -filter "direction == input"] {
@@ -101,23 +102,24 @@ proc worst_capture_hold {pins corner} {
   }
   return $worst
 }
-set delay_cell HB4xp67_ASAP7_75t_R
+set delay_cell BUFx2_ASAP7_75t_R
 set stages 0
 set index 0
 while {[worst_capture_hold $capture_pins fast] < 20.0 || [worst_capture_hold $capture_pins slow] < 20.0} {
-  if {$stages == 8} {
-    error "eco: lane capture hold still misses after 8 delay cells"
+  if {$stages >= 24} {
+    error "eco: lane capture hold still misses after $stages buffers"
   }
   foreach pin $capture_pins {
-    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-      -buffer_name eco_lane_delay_$index -net_name eco_lane_net_$index
-    incr index
+    for {set step 0} {$step < 2} {incr step} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+        -buffer_name eco_lane_delay_$index -net_name eco_lane_net_$index
+      incr index
+    }
   }
-  incr stages
+  incr stages 2
   estimate_parasitics -placement
 }
-puts [format "ECO: %d delay cells ahead of each capture flop, capture hold in shift %.1f ps at FF and %.1f ps at SS" \
+puts [format "ECO: %d buffers ahead of each capture flop, capture hold in shift %.1f ps at FF and %.1f ps at SS" \
   $stages [worst_capture_hold $capture_pins fast] [worst_capture_hold $capture_pins slow]]
 
 # Port buffers on the scan ports

@@ -100,11 +100,24 @@ The ECO
 
 ``flow/eco.tcl`` reads the routed database, sizes up the one driver whose
 estimated slew is over 85% of the 320 ps limit, puts the same number of
-HB4xp67 delay cells ahead of each capture flop until capture hold in shift is
-at least 20 ps at FF and SS, buffers every scan port that meets logic
-directly, legalizes only the new and resized cells, and reroutes their nets
-incrementally. Five cells an input were needed (estimate: +50 ps at FF,
-+165 ps at SS), which leaves the functional window about 350 ps of setup.
+buffers ahead of each capture flop until capture hold in shift is at least
+20 ps at FF and SS, buffers every scan port that meets logic directly,
+legalizes only the new and resized cells, and reroutes their nets
+incrementally.
+
+The first ECO run used HB4xp67 delay cells (five an input, +50 ps at FF and
++165 ps at SS by the estimate). Its detailed route stalled:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3860.
+   [INFO DRT-0199]   Number of violations = 3501.
+   Metal Spacing     1964 (M1)   1505 (M2)
+
+The platform bars the ``*xp*`` cells, and these spacing errors sit where the
+delay cells meet their neighbours, so the run was stopped after its second
+pass and the chains are now of BUFx2. That run had not finished when this
+record was written.
 
 Not done or unchecked
 ---------------------

@@ -9,47 +9,90 @@ send new delay codes to a drifted rank during its refresh, holding that
 rank's requests meanwhile. It is one flat level, `mrc`, in ASAP7 at an
 800 MHz core clock, with about 50,000 cells and twelve 128x64 SRAMs.
 
-![Placed layout of mrc: four stacked ring pairs across the middle, trim tables in a column at the east edge](doc/layout.png)
+![Routed layout of mrc, M4 to M7: the ring pairs across the middle, the trim tables in a column at the east edge](doc/layout.png)
 
-The picture is the placed database of commit b776c90 (run p1). The flow has
-been taken through the clock tree and global routing (run r04), but not yet
-through detailed routing, so there is no GDS.
+The picture is the routed GDS of run r06 (M4 to M7; the SRAMs have no drawn
+layout, so only their pins and straps show).
 
-## Targets and results
+## Status
 
-The design is **not signed off**: no whole `signoff run` has been made yet.
-Figures come from the commits and runs named in the table; the records are in
-[runs/](runs/runs.rst). Figures that rest on the derived SRAM views are
-estimates.
+The design is **not signed off**. The RTL is frozen as of commit 96f281a
+(see below). The routed, extracted design of run r06 has been through a whole
+`signoff run` in both modes at SS, TT and FF: SIGNOFF FAIL, with 25 checks passing, among them drc, lvs, routing, power, ir, gatesim, equiv, crossings, clocks and sdc, and rtl, slack, electrical and record failing. What
+is still open stands in [signoff/pending](signoff/pending), each row with its
+figure, and is summarized here.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS in func | 1.25 ns, WNS >= 0 | +135.5 ps, ideal clocks, placed | p1, b776c90 |
-| Hold at SS in func | >= 0 | +7.6 ps, ideal clocks, placed | p1, b776c90 |
-| Scan shift mode, setup at SS | 10 ns, WNS >= 0 | +966.5 ps, placed | p1, b776c90 |
-| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, 92f4b2e |
-| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, 92f4b2e |
-| Drift injection, every rank retrained inside its refresh, no class limit exceeded | pass | pass | bench `drift`, 92f4b2e |
-| Cells (estimate 50,000, NUM_SEQ 1 to 4) | nearest 50,000 | 50,228 at NUM_SEQ = 2 | s1, b776c90 |
-| Starting utilization | 52% | 52.3% | p1, b776c90 |
-| Outline aspect | <= 1.4:1 | 1.34:1 (169.7 x 126.6 um) | p1, b776c90 |
-| SLVT share of instances | <= 32% | 10.5% placed | p1, b776c90 |
-| Flops behind clock gates | >= 90% | 92.4% (synthesized netlist) | s1, b776c90 |
-| No control output unknown after reset (four-state) | 0 | 0 | `make four-state`, 5d1afb6 |
-| Scan shift through every chain | 21 of 21 | 21 of 21 (16 x 447 core, 4 x 171 monitor, 72 update) | `make scan-shift` on p1, 7ea9306 |
-| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, 96f281a |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, 96f281a |
-| Idle standard-cell power against full load | <= 15% | not measured | open |
-| core_clk skew and insertion | 80 ps, 350 ps | 132 ps, 544 ps after the tree, placement parasitics (miss) | r04, a8144f0 |
-| upd_clk insertion to its pins | 420 ps | not measured | open |
-| Monitor lane capture skew, update lane pin skew | 60 ps, 80 ps | 0.8 to 2.8 ps, 15 to 59 ps after the tree, placement parasitics | r04, a8144f0 |
-| Static IR drop per rail | 3% | not measured | open |
-| Sign-off in func and shift | SIGNOFF PASS | not run | open |
+| Setup in func, core clock 1.25 ns | WNS >= 0 at SS, TT, FF | +59.1 ps SS, +182.8 TT, +236.4 FF | r06 s1, c128150 |
+| Hold in func | >= 0 | +4.6 ps SS, +7.3 TT, +4.8 FF | r06 s1, c128150 |
+| Setup and hold in shift (10 ns) | >= 0 | setup +967 ps; hold -204.4 ps SS on 68 lane capture flops (miss, ECO below) | r06 s1, c128150 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | two pins 3.2 ps over 320 ps at SS, 12 unbuffered scan ports (miss, ECO below) | r06 s1, c128150 |
+| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r06 s1, c128150 |
+| Final netlist against synthesized netlist (equiv) | proved | proved | r06 s1, c128150 |
+| Final netlist against the RTL (rtl) | proved | 7 registers differ, 3 undecided (miss) | r06 s1, c128150 |
+| Bench on both netlists (gatesim) | pass | pass | r06 s1, c128150 |
+| Static IR drop per rail, bumps as feed points | 3% | 1.69% (11.8 mV) | r06 s1, c128150 |
+| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, c128150 |
+| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, c128150 |
+| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, c128150 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, c128150 |
+| Cells (estimate 50,000) | nearest 50,000 | 50,136 synthesized | s1, c128150 |
+| core_clk insertion at SS | 350 ps | 415 ps (miss) | r06, routed, flow SPEF |
+| core_clk skew at SS | 80 ps | 89 ps (miss) | r06, routed, flow SPEF |
+| upd_clk insertion to its pins | 420 ps | 376 to 380 ps | r06, routed, flow SPEF |
+| Monitor lane capture skew | 60 ps | 1.4 to 10.1 ps | r06 |
+| Update lane pin skew | 80 ps | 3.9 to 17.7 ps | r06 |
+| Idle standard-cell power against full load | <= 15% | 29.3% (miss) | r06 |
+| Flops behind clock gates | >= 90% | 92.4% (final netlist) | r06 |
+| SLVT share of instances | <= 32% | 12.6% (final netlist) | r06 |
+| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r06 |
+| No control output unknown after reset (four-state) | 0 | 0 | `make four-state`, c128150 |
+| Utilization at floorplan | 52% | 52.3%; 57.8% routed | p1, r06 |
 
-Open items stand in [signoff/pending](signoff/pending).
+Setup and hold are sign-off's figures (extracted parasitics, 5% OCV). The
+SRAM timing rests on derived slow and fast views, so every figure that
+involves a macro is an estimate. The records of the runs are in
+[runs/](runs/runs.rst).
+
+## RTL freeze
+
+The RTL is frozen as of commit 96f281a, its last change. The routed run r06
+and the whole sign-off on it were made from that RTL, and the idle run added
+in c128150 changed only the testbench. Any later RTL change needs a reason
+from a report, a review or a failing test, named in its commit message. Two
+open items may give such reasons: the `rtl` check and the idle power ratio
+(below).
+
+## The ECO
+
+`make eco` patches the routed database before the final stage
+(`flow/eco.tcl`): a chain of buffers ahead of each lane capture flop for hold
+in shift, buffers on the twelve scan ports and one driver sized up for slew,
+then an incremental detailed route. The first ECO run used HB4xp67 delay
+cells, which the platform bars, and its route stalled at about 3,500 M1 and
+M2 spacing errors, so it was stopped. The second, with BUFx2 chains, had not
+finished when these figures were taken, so the table above is the database
+before the ECO, and the rows for slack and electrical in the list of open
+items say so.
 
 ## Known weaknesses
 
+- The `rtl` check fails: seven registers differ from the RTL after the proof
+  (four named `age_saturated`, two of the scheduler's interval counters and
+  one of its due flags), three are undecided and 3,971 are left unmatched.
+  The final netlist is proved equal to the synthesized one and the bench
+  passes on both netlists, but nothing else compares the synthesized netlist
+  with the RTL, so a synthesis fault is not ruled out.
+- Idle standard-cell power is 29.3% of full load against the 15% limit. In
+  idle the clock tree above the unit gates keeps toggling: its BUFx12 leaf
+  and padding buffers and about 400 ungated flops (tracker counters and
+  synchronizers, ring cycle counters, scheduler registers) give most of it.
+  Downsizing the padding and light leaves to BUFx4 gave 25.6% on the
+  clock-tree database, at 20 ps more skew, and was not kept.
+- core_clk insertion and skew miss their targets (two attempts, runs r04 and
+  r06). Every gated register sits behind a unit gate and a leaf gate, and the
+  tree builder pads the ungated registers to the gated branches' latency.
 - Three mutants survive the bench: a flipped lowest bit of a ring's age
   bound (it changes a decision only at a one-cycle boundary that the
   specification leaves open), an arrival and a departure in one epoch
@@ -59,20 +102,16 @@ Open items stand in [signoff/pending](signoff/pending).
   reset of legal length).
 - The bench accepts, for each trim word, any filter state between the first
   fold that could set the drift flag and the refresh, because the
-  specification leaves the prefetch's timing open. Codes of words that
-  receive beats right up to the prefetch are checked only within that
-  window.
+  specification leaves the prefetch's timing open.
 - The four-state simulation does not see a missing reset on a flop whose
   next value is known when Icarus takes the else branch of an unknown
-  condition (a missing ``upd_valid`` reset was not caught).
+  condition (a missing `upd_valid` reset was not caught).
 - The scan simulation checks shift only, not capture or fault coverage.
-- The clock tree misses the core_clk skew and insertion targets, and the
-  divider sits on the pin net at about 50 ps rather than on an early branch
-  at about 225 ps. Global routing with the fixed divider connection stopped
-  at -77.7 ps in the flow's two-corner view, while the same database meets
-  setup with the slow corner alone (+111 ps); the cause is not yet found.
-- The SRAM timing rests on the derived slow and fast views, so every figure
-  that involves a macro is an estimate.
+- The idle power figure leaves out glitches, and cells fed only from SRAM
+  read data get no activity (0.45% of the workload's toggles).
+- The hand-off timing models have no arcs for the update lane outputs,
+  because `write_timing_model` cannot model the internally generated
+  `upd_clk`; the integration notes give those windows instead.
 
 ## Repository
 
@@ -81,11 +120,11 @@ Open items stand in [signoff/pending](signoff/pending).
 | `doc/` | the MRC block specification, the MRC interface specification, the integration notes, the design review, the layout picture |
 | `rtl/` | SystemVerilog, one module per file; `mrc.sv` is the top |
 | `macros/` | behavioural models of the two SRAM macros |
-| `tb/` | self-checking testbench, ten runs |
+| `tb/` | self-checking testbench, eleven runs |
 | `model/` | reference model in Python, trace checker and its tests |
 | `constraints/` | SDC for `func` and `shift`, scan ports |
-| `flow/` | ORFS configuration and the project's hooks: synthesis, floorplan, pins, power grid, scan, checks |
-| `scripts/` | derived SRAM views, floorplan check, gated-flop and SLVT shares, four-state reset simulation, layout picture |
+| `flow/` | ORFS configuration and the project's hooks: synthesis, floorplan, pins, power grid, scan, clock tree, ECO, hand-off views, checks |
+| `scripts/` | derived SRAM views, floorplan check, gated-flop and SLVT shares, four-state reset, scan shift and idle power simulations, clock figures, bump feed points, layout picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs and their records |
 | `tests/` | test inputs written for the project's own checks |
@@ -111,5 +150,21 @@ on the placed database, and the own target checks, each with a bad input
 that it must reject. Single steps: `make synth`, `make place`, `make timing`,
 `make check-floorplan`, `make early`, `make four-state`, `make gated-flops`,
 `make vt-share`, `make function`.
+
+The whole level is rebuilt and judged by
+
+    make signoff
+
+which runs the flow from synthesis to GDS (`make final`: synthesis,
+floorplan, placement, clock tree, routing, the ECO and the final stage, each
+stage redone only when the content of its inputs changes), writes the
+hand-off views (`make handoff`: GDS, abstract LEF, netlist, SPEF and a
+Liberty model per mode and corner, one corner to an OpenROAD session), runs
+the own target scripts on the final database (four-state, gated flops, SLVT
+share, scan shift, clock figures, idle power, each with its bad input), and
+then the whole `signoff run`. It takes about three hours on 8 threads and is
+not part of CI. It ends with a list of what failed, and exits 1 until the
+design is signed off. `make bumps` regenerates the IR drop's feed points in
+`signoff/mrc_bumps.toml` from the final database.
 
 `build/` holds every result and is never committed.
