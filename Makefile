@@ -104,18 +104,17 @@ route: cts
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 		$(MAKE) --no-print-directory stage-figures STAGE=5_route)
 
-# ECO on the routed database: the misses that sign-off found after the first route.
-# The router's own result is kept as 5_route_unpatched.odb.
+# ECO on the routed database, for the misses that sign-off found after the route.
+# It writes 5_route_eco.odb beside the router's result and is not yet part of the
+# chain to GDS: its incremental route has not converged (runs/r06_routing.rst).
 eco: route
-	$(call staged,eco,flow/eco.tcl $(STAMPS)/route,$(RESULTS)/5_route_unpatched.odb,\
-		( [ -f $(RESULTS)/5_route_unpatched.odb ] && [ $(RESULTS)/5_route_unpatched.odb -nt $(STAMPS)/route ] \
-			|| cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_unpatched.odb ) && \
-		set -o pipefail && ECO_IN=$(RESULTS)/5_route_unpatched.odb ECO_OUT=$(RESULTS)/5_route.odb \
+	$(call staged,eco,flow/eco.tcl $(STAMPS)/route,$(RESULTS)/5_route_eco.odb,\
+		set -o pipefail && ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/5_route_eco.odb \
 			SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 			openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log)
 
-final: eco
-	$(call staged,final,$(FINAL_INPUTS) $(STAMPS)/eco,$(RESULTS)/6_final.gds,\
+final: route
+	$(call staged,final,$(FINAL_INPUTS) $(STAMPS)/route,$(RESULTS)/6_final.gds,\
 		$(ORFS) do-finish do-gds && $(MAKE) --no-print-directory stage-figures STAGE=6_final && \
 		$(PYTHON) scripts/layout_image.py $(RESULTS)/6_final.gds doc/layout.png)
 

@@ -205,10 +205,11 @@ beat at a time and folds it into the trim table.
 
 In scan shift the lane inputs are timed at their pins with no hold margin,
 while the capture flops see ``mon_clkK`` about 200 ps after the pin at SS.
-Each capture flop's input therefore passes through the same chain of
-buffers, added on the routed layout, long enough for 20 ps of hold at SS and
-FF. This uses part of the 600 ps setup margin of the functional window and
-keeps the capture skew of a lane's 17 inputs small.
+Each capture flop's input therefore needs the same chain of buffers, long
+enough for 20 ps of hold at SS and FF, which uses part of the 600 ps setup
+margin of the functional window and keeps the capture skew of a lane's 17
+inputs small. The chains are added on the routed layout by the ECO script;
+the current layout does not have them yet.
 
 A lane delivers at most one beat in two ``mon_clk`` cycles, which is one beat
 in four core cycles. The write side discards beats while its reset (its own

@@ -114,10 +114,17 @@ The first ECO run used HB4xp67 delay cells (five an input, +50 ps at FF and
    [INFO DRT-0199]   Number of violations = 3501.
    Metal Spacing     1964 (M1)   1505 (M2)
 
-The platform bars the ``*xp*`` cells, and these spacing errors sit where the
-delay cells meet their neighbours, so the run was stopped after its second
-pass and the chains are now of BUFx2. That run had not finished when this
-record was written.
+The platform bars the ``*xp*`` cells, so the run was stopped after its
+second pass and the chains were made of BUFx2 (16 an input, +42 ps at FF and
++145 ps at SS by the estimate, 1,183 nets to reroute). Its first pass ended
+with the same 1,964 M1 and 1,538 M2 spacing errors, so they do not come from
+the delay cells. The routed database passes sign-off's own router check, so
+the errors appear only in the ECO's session, which reads the database,
+removes the fill cells and routes with its own settings. That run was stopped
+too, and the ECO is not yet part of the chain to GDS: ``make eco`` writes
+``5_route_eco.odb`` beside the router's result, and ``make final`` takes the
+router's result. The hold misses in shift, the slew and the port buffers stay
+open with the figures above.
 
 Not done or unchecked
 ---------------------

@@ -66,15 +66,16 @@ open items may give such reasons: the `rtl` check and the idle power ratio
 
 ## The ECO
 
-`make eco` patches the routed database before the final stage
-(`flow/eco.tcl`): a chain of buffers ahead of each lane capture flop for hold
-in shift, buffers on the twelve scan ports and one driver sized up for slew,
-then an incremental detailed route. The first ECO run used HB4xp67 delay
-cells, which the platform bars, and its route stalled at about 3,500 M1 and
-M2 spacing errors, so it was stopped. The second, with BUFx2 chains, had not
-finished when these figures were taken, so the table above is the database
-before the ECO, and the rows for slack and electrical in the list of open
-items say so.
+`flow/eco.tcl` (`make eco`) is the scripted patch for the misses of the
+whole sign-off run: a chain of buffers ahead of each lane capture flop for
+hold in shift, buffers on the twelve scan ports and one driver sized up for
+slew, then an incremental detailed route. Its route has not converged: both
+runs (with HB4xp67 delay cells, then with BUFx2 chains) were left with about
+1,960 M1 and 1,540 M2 spacing errors after their first passes, the same with
+either cell, although the routed database passes sign-off's router check.
+It therefore writes `5_route_eco.odb` beside the router's result, and
+`make final` does not use it. The figures above are those of the database
+without the ECO.
 
 ## Known weaknesses
 
@@ -156,7 +157,7 @@ The whole level is rebuilt and judged by
     make signoff
 
 which runs the flow from synthesis to GDS (`make final`: synthesis,
-floorplan, placement, clock tree, routing, the ECO and the final stage, each
+floorplan, placement, clock tree, routing and the final stage, each
 stage redone only when the content of its inputs changes), writes the
 hand-off views (`make handoff`: GDS, abstract LEF, netlist, SPEF and a
 Liberty model per mode and corner, one corner to an OpenROAD session), runs
