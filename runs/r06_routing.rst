@@ -126,6 +126,52 @@ too, and the ECO is not yet part of the chain to GDS: ``make eco`` writes
 router's result. The hold misses in shift, the slew and the port buffers stay
 open with the figures above.
 
+Own target scripts on the routed database
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Target
+     - Measured
+   * - ``scripts/clock_figures.tcl``, SS, the flow's SPEF
+     - core_clk skew 80 ps, insertion 350 ps; upd_clk insertion 420 ps;
+       capture skew 60 ps; pin skew 80 ps
+     - skew 89.1 ps and insertion 414.6 ps (both miss); upd_clk 375.8 to
+       379.6 ps; capture skew 1.4 to 10.1 ps; pin skew 3.9 to 17.7 ps
+   * - ``scripts/idle_power.sh``, TT, the flow's SPEF
+     - idle at most 15% of full load
+     - 2.916 mW against 9.956 mW, 29.3% (miss)
+   * - ``scripts/scan_shift.sh``
+     - every chain shifts
+     - 21 of 21
+   * - ``scripts/gated_flops.py``, hand-off netlist
+     - at least 90%
+     - 92.4%
+   * - ``scripts/vt_share.py``, hand-off netlist
+     - at most 32%
+     - 12.6%
+
+Sign-off's ``ir`` check, fed at the chip's bumps (``signoff/mrc_bumps.toml``,
+a 50 um array a rail, 16 um pads on the M9 straps), gave 1.69% (11.8 mV)
+at the workload's 34.5 mW, macros included.
+
+In idle the clock tree above the unit gates keeps toggling. Of the 2.92 mW,
+2.03 mW is clock power: the BUFx12 leaves and padding chains of the ungated
+register tree, the upper levels, and about 400 ungated core flops (tracker
+counters and synchronizers, ring cycle counters, scheduler registers). An
+experiment on the clock-tree database swapped the padding buffers and the
+leaves of up to 12 registers to BUFx4. It brought idle power from 2.99 to
+2.31 mW and the ratio from 29.7% to 25.6%, but raised skew from 83 to 103 ps
+and insertion from 441 to 457 ps (placement parasitics), so it was not kept.
+A second experiment built the tree with ``-balance_levels`` and buffers every
+40 um. The registers' mean arrival came within 1 ps of the run's own (379.2
+against 379.1 ps), so neither setting reaches the skew or the insertion.
+
+``make handoff`` wrote every view from the routed database in 6 minutes:
+LEF, netlist, a SPEF and two Liberty models (func and shift) for each corner.
+
 Not done or unchecked
 ---------------------
 
