@@ -18,21 +18,25 @@ layout, so only their pins and straps show).
 
 The design is **not signed off**. The RTL is frozen as of commit 96f281a
 (see below). The routed, extracted design of run r06 has been through a whole
-`signoff run` in both modes at SS, TT and FF: SIGNOFF FAIL, with 25 checks passing, among them drc, lvs, routing, power, ir, gatesim, equiv, crossings, clocks and sdc, and rtl, slack, electrical and record failing. What
-is still open stands in [signoff/pending](signoff/pending), each row with its
-figure, and is summarized here.
+`signoff run` in both modes at SS, TT and FF, twice (s1, and s2 with
+`--record`, on the same database): 25 checks pass, among them drc, lvs,
+routing, power, ir, gatesim, equiv, crossings, clocks and sdc, and rtl,
+slack and electrical fail. With the misses in
+[signoff/pending](signoff/pending), each row with its figure, the verdict is
+SIGNOFF OPEN, not a sign-off. The figures below come from those runs unless
+the row names another.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in func, core clock 1.25 ns | WNS >= 0 at SS, TT, FF | +59.1 ps SS, +182.8 TT, +236.4 FF | r06 s1, c128150 |
-| Hold in func | >= 0 | +4.6 ps SS, +7.3 TT, +4.8 FF | r06 s1, c128150 |
-| Setup and hold in shift (10 ns) | >= 0 | setup +967 ps; hold -204.4 ps SS on 68 lane capture flops (miss, ECO below) | r06 s1, c128150 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | two pins 3.2 ps over 320 ps at SS, 12 unbuffered scan ports (miss, ECO below) | r06 s1, c128150 |
-| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r06 s1, c128150 |
-| Final netlist against synthesized netlist (equiv) | proved | proved | r06 s1, c128150 |
-| Final netlist against the RTL (rtl) | proved | 7 registers differ, 3 undecided (miss) | r06 s1, c128150 |
-| Bench on both netlists (gatesim) | pass | pass | r06 s1, c128150 |
-| Static IR drop per rail, bumps as feed points | 3% | 1.69% (11.8 mV) | r06 s1, c128150 |
+| Setup in func, core clock 1.25 ns | WNS >= 0 at SS, TT, FF | +59.1 ps SS, +182.8 TT, +236.4 FF | r06 s2, c128150 |
+| Hold in func | >= 0 | +4.6 ps SS, +7.3 TT, +4.8 FF | r06 s2, c128150 |
+| Setup and hold in shift (10 ns) | >= 0 | setup +967 ps; hold -204.4 ps SS on 68 lane capture flops (miss, ECO below) | r06 s2, c128150 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | two pins 3.2 ps over 320 ps at SS, 12 unbuffered scan ports (miss, ECO below) | r06 s2, c128150 |
+| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r06 s2, c128150 |
+| Final netlist against synthesized netlist (equiv) | proved | proved | r06 s2, c128150 |
+| Final netlist against the RTL (rtl) | proved | 7 registers differ, 3 undecided (miss) | r06 s2, c128150 |
+| Bench on both netlists (gatesim) | pass | pass | r06 s2, c128150 |
+| Static IR drop per rail, bumps as feed points | 3% | 1.69% (11.8 mV) | r06 s2, c128150 |
 | Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, c128150 |
 | Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, c128150 |
 | RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, c128150 |
