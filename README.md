@@ -21,9 +21,11 @@ The design is **not signed off**. The RTL is frozen as of commit 96f281a
 `signoff run` in both modes at SS, TT and FF, twice (s1, and s2 with
 `--record`, on the same database): 25 checks pass, among them drc, lvs,
 routing, power, ir, gatesim, equiv, crossings, clocks and sdc, and rtl,
-slack and electrical fail. With the misses in
-[signoff/pending](signoff/pending), each row with its figure, the verdict is
-SIGNOFF OPEN, not a sign-off. The figures below come from those runs unless
+slack and electrical fail, each listed in
+[signoff/pending](signoff/pending) with its figure. s2 ended SIGNOFF FAIL
+only because the list still held a row for the missing record, which its
+own `--record` made empty; that row is gone, so the three listed misses are
+all that fail. The figures below come from those runs unless
 the row names another.
 
 | Target | Limit | Measured | Run, commit |
