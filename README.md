@@ -36,20 +36,20 @@ the row names another.
 | Slew, capacitance, port buffers | Liberty's and the SDC's | two pins 3.2 ps over 320 ps at SS, 12 unbuffered scan ports (miss, ECO below) | r06 s2, c128150 |
 | DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r06 s2, c128150 |
 | Final netlist against synthesized netlist (equiv) | proved | proved | r06 s2, c128150 |
-| Final netlist against the RTL (rtl) | proved | 7 registers differ, 3 undecided (miss) | r06 s2, c128150 |
+| Final netlist against the RTL (rtl) | proved | 7 registers differ, 3 undecided, 3,971 unmatched (miss) | r06 s2, c128150 |
 | Bench on both netlists (gatesim) | pass | pass | r06 s2, c128150 |
 | Static IR drop per rail, bumps as feed points | 3% | 1.69% (11.8 mV) | r06 s2, c128150 |
 | Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, c128150 |
 | Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, c128150 |
 | RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, c128150 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, c128150 |
-| Cells (estimate 50,000) | nearest 50,000 | 50,136 synthesized | s1, c128150 |
+| Cells (estimate 50,000) | nearest 50,000 | 50,136 synthesized, 59,495 placed | r06 s2, c128150 |
 | core_clk insertion at SS | 350 ps | 415 ps (miss) | r06, routed, flow SPEF |
 | core_clk skew at SS | 80 ps | 89 ps (miss) | r06, routed, flow SPEF |
 | upd_clk insertion to its pins | 420 ps | 376 to 380 ps | r06, routed, flow SPEF |
-| Monitor lane capture skew | 60 ps | 1.4 to 10.1 ps | r06 |
-| Update lane pin skew | 80 ps | 3.9 to 17.7 ps | r06 |
-| Idle standard-cell power against full load | <= 15% | 29.3% (miss) | r06 |
+| Monitor lane capture skew | 60 ps | 1.4 to 10.1 ps | r06, routed, flow SPEF |
+| Update lane pin skew | 80 ps | 3.9 to 17.7 ps | r06, routed, flow SPEF |
+| Idle standard-cell power against full load | <= 15% | 29.3% (miss) | r06, routed, TT |
 | Flops behind clock gates | >= 90% | 92.4% (final netlist) | r06 |
 | SLVT share of instances | <= 32% | 12.6% (final netlist) | r06 |
 | Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r06 |
