@@ -71,7 +71,7 @@ define staged
 	fi
 endef
 
-.PHONY: all views synth floorplan place cts route eco final signoff handoff idle-power idle-power-fails clock-figures clock-figures-fails stage-figures check-floorplan check-floorplan-fails early timing clean-flow \
+.PHONY: all views synth floorplan place cts route eco final signoff handoff clock-figures clock-figures-fails stage-figures check-floorplan check-floorplan-fails early timing clean-flow \
 	function model four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails targets ci
 
 all: place check-floorplan
@@ -247,58 +247,6 @@ scan-shift-fails: place
 		echo "scan-shift-fails: the swapped, shortened and cut chains were caught"; \
 	else echo "scan-shift-fails: expected exit 1 with chains 3, 5, 9 and 17 failing, got $$status"; exit 1; fi
 
-# Idle to full-load standard-cell power at the typical corner, from gate-level runs of the bench
-POWER_ODB  ?= $(RESULTS)/6_final.odb
-POWER_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
-idle-power: final
-	scripts/idle_power.sh $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(POWER_ODB)
-
-# The judge must reject a power report that was cut off
-idle-power-fails:
-	@mkdir -p $(BUILD)/checks
-	@scripts/idle_power.sh --reports tests/cases/idle_power_truncated > $(BUILD)/checks/idle_power_truncated.log 2>&1; \
-	status=$$?; cat $(BUILD)/checks/idle_power_truncated.log; \
-	if [ $$status -eq 2 ] && grep -q '^FAIL idle_power_ratio' $(BUILD)/checks/idle_power_truncated.log \
-		&& grep -q 'workload_power.rpt: no Clock, Macro, Pad, Total line' $(BUILD)/checks/idle_power_truncated.log; then \
-		echo "idle-power-fails: the truncated report was rejected"; \
-	else echo "idle-power-fails: expected exit 2 with the truncated workload report, got $$status"; exit 1; fi
-
-# Hand-off views of the routed level: GDS, abstract LEF, netlist, SPEF and SDC,
-# and Liberty timing models written one corner to a session
-HANDOFF      := $(BUILD)/handoff
-HANDOFF_ODB  ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS  ?= $(RESULTS)/6_final.gds
-TYPICAL_LIBS := $(foreach vt,L R SL,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
-	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
-	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz) \
-	$(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
-HANDOFF_LIBS_slow    := $(SLOW_LIBS)
-HANDOFF_LIBS_typical := $(TYPICAL_LIBS)
-HANDOFF_LIBS_fast    := $(FAST_LIBS)
-HANDOFF_RUN := ODB=$(HANDOFF_ODB) OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 4
-
-# $(1) log name, $(2) command
-define handoff_step
-	@start=$$(date +%s); \
-	$(2) > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1).log; echo "handoff: $(1) failed"; exit 1; }; \
-	echo "handoff: $(1) $$(( $$(date +%s) - start )) s"
-
-endef
-
-.PHONY: handoff
-handoff: views
-	@for input in $(HANDOFF_ODB) $(HANDOFF_GDS); do \
-		test -f $$input || { echo "handoff: $$input is missing"; exit 1; }; done
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/logs
-	cp $(HANDOFF_GDS) $(HANDOFF)/mrc.gds
-	cp constraints/func.sdc constraints/shift.sdc constraints/scan_ports.sdc $(HANDOFF)/
-	$(call handoff_step,abstract_netlist,$(HANDOFF_RUN) flow/handoff.tcl)
-	$(foreach corner,slow typical fast,$(call handoff_step,spef_$(corner),CORNER=$(corner) $(HANDOFF_RUN) flow/handoff_spef.tcl))
-	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call handoff_step,model_$(mode)_$(corner),\
-		CORNER=$(corner) MODE=$(mode) LIB_FILES="$(HANDOFF_LIBS_$(corner))" $(HANDOFF_RUN) flow/handoff_model.tcl)))
-	@ls $(HANDOFF)
-
 # Feed points of the static IR drop: the chip's bump arrays over the final M9 straps
 BUMPS_ODB ?= $(RESULTS)/6_final.odb
 .PHONY: bumps bumps-fails
@@ -333,3 +281,6 @@ signoff: final
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed signoff-command";; esac; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own script passed and the command signed the design off"
+
+# Targets of the hand-off views, power and tests
+include $(sort $(wildcard mk/*.mk))

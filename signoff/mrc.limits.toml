@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesised cells: twice the estimate of 50,000
+# Planned size for the size check, set at twice the estimate of about 50,000
+# instances, because synthesis settings alone move the count by half; the
+# sizing record compares the synthesized count with the estimate itself
 cells = 100000
 
 [limits]
@@ -138,3 +140,9 @@ min = 1000
 [[goal]]
 figure = "bench_unheld_latency_max_cycles"
 max = 7
+
+# Outline at the 52% starting utilization: the frozen RTL's cells and macros at
+# the floorplan (about 10,590 um2) over a 20,370 um2 core, with its 2 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 21600
