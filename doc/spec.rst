@@ -156,8 +156,11 @@ Class ages
 The defer check needs an upper bound on the age of the oldest held request
 of each class, and a timestamp per SRAM word would cost 16 bits of every
 word. Instead each ring keeps, for each class, eight counters, one for each
-of the last eight epochs of 64 cycles. A free-running 9-bit cycle counter
-gives the epoch (bits 8 to 6) and the phase within it (bits 5 to 0). An entry
+of the last eight epochs of 64 cycles. A 9-bit cycle counter gives the epoch
+(bits 8 to 6) and the phase within it (bits 5 to 0). It runs behind the ring's
+clock gate, so it advances in every cycle in which the ring holds an entry and
+stops with an empty ring. Every epoch counter is zero then, so the bound below
+holds from whatever epoch and phase the counter kept. An entry
 that enters the ring increments the counter of its class and the current
 epoch. Because the ring is a FIFO, an entry of a class that leaves always
 belongs to that class's oldest non-empty epoch, so that counter is
@@ -324,6 +327,42 @@ writes the 40 words back with the new codes and cleared accumulators and
 counts. After the last write the scheduler clears the rank's drift flag and
 restarts its interval counter.
 
+Prefetch timing
+~~~~~~~~~~~~~~~
+
+The new codes depend on which beats were folded before each word was read, so
+the prefetch reads at fixed edges. We count core_clk rising edges.
+
+* A beat is written to its trim word 9 or 10 edges after the mon_clk edge that
+  captures it at the pins, as long as its lane keeps to one beat in two
+  mon_clk cycles. Which of the two depends on the phase of ``mon_clkK``
+  against core_clk, so it is the same for every beat of a lane. The beat's
+  read of the word takes the port two edges before its write.
+* The drift flag is set at the edge after the write of the fold that crosses
+  the threshold. If a sequencer is free, no other rank waits for one and no
+  retrain runs on the subchannel, the scheduler assigns the rank at the next
+  edge when its clock gate is already open, or one edge later when the gate
+  must open first. The gate is open while any other rank's flag or interval
+  is set, and a rank keeps its flag until its commit ends.
+* The sequencer's first read takes the first edge that the port leaves free,
+  from 6 edges after the flag's write when the scheduler's gate was open, or
+  7 when it was closed. The reads then follow in bit order, one at every edge
+  that no beat's read or write takes.
+* A read returns the word with every beat whose write came at an earlier
+  edge. A read never shares an edge with a write, so no beat is half seen.
+
+For example, take a lane with a latency of 9 and a flag set by the beat
+captured at edge 236. Its write is at edge 245, and with the scheduler's gate
+closed the first read is at 252, so bits 0 to 4 are read at edges 252 to 256.
+A beat captured at 250 takes the port at edges 257 and 259, so bit 5 is read
+at 258 and does not see that beat, and bit 6 is read at 260 and sees it.
+
+A testbench knows the capture edges but not the lane's latency or the state
+of the scheduler's gate, so it allows four schedules (latency 9 or 10, first
+read 6 or 7 edges after the flag's write), one of which must give every one
+of the 80 codes. When no sequencer is free, or another rank waits for one,
+the assignment waits, and only the bounds of the retrain sequence table apply.
+
 Defer check
 ~~~~~~~~~~~
 
@@ -372,6 +411,31 @@ the three classes, with or without entries,
 
 So a class limit below 700 cycles defers every retrain of every rank. The
 limits are 10-bit values, and the reset value of each is 1023.
+
+The check is exact to the cycle, and a release bound equal to the limit
+passes. Let E be the core_clk edge at which the rank's ``ref_active`` is first
+sampled high. The sequencer takes
+
+* ``A(c)`` as the ring forms it in the cycle after edge E, from the phase
+  ``p`` of the epoch counter in that cycle and the distance ``d`` to the oldest
+  epoch that still counts an entry of class ``c``,
+* ``N`` as the ring's occupancy in the cycle after edge E + 1, which counts the
+  SRAM and the output stage but not the port's pin and skid registers, and
+* ``L(c)`` as the limit in force in that same cycle, so a configuration packet
+  accepted at edge E or earlier applies.
+
+The epoch counter of every ring is 0 in the cycle after the third edge that
+follows the rise of ``core_rst_n``. A header accepted at edge t (``hdr_valid``
+and ``hdr_ready`` both high before it) is counted in the epoch of the cycle
+after edge t + 2 and in the occupancy from edge t + 3, and it leaves both
+counts at the edge at which the port takes it from the ring.
+
+For example, if ``core_rst_n`` rises between edges 100 and 101, the counter
+reads 0 after edge 103. A read accepted at edge 130 enters with 29, in epoch
+0. If the rank's ``ref_active`` is first sampled high at edge 330, the counter
+reads 227, which is epoch 3 and phase 35, so ``A(read) = 64*3 + 35 + 6 = 233``.
+With 80 entries the release bound is ``233 + 166 + 4*80 + 8 = 727``, so a read
+limit of 727 passes and 726 defers.
 
 Update lanes
 ~~~~~~~~~~~~
@@ -480,6 +544,32 @@ own synchronizer on ``upd_clk``, released two ``upd_clk`` edges after
 more ``upd_clk`` edges after that, so its flops are reset even when the
 divider's phase was unknown during the core reset.
 
+The release is timed the same way in every domain. The registered core
+reset falls at the third core_clk edge after ``core_rst_n`` rises, the
+epoch counters start from 0 after that edge, the divider is loaded with zero
+at the fourth and ``hdr_ready`` can rise from the fourth. The write side of
+each monitor FIFO takes its first beat from the fifth ``mon_clkK`` edge after
+``mon_rst_nK`` rises: two edges of synchronizer, one of registered reset and
+two for the tracker's initialization flag, whose synchronizer is reset with
+the write side. Beats captured at edges 1 to 4 are discarded. The read side's
+copy of the monitor reset is released within three core_clk edges, so it is
+out of reset before the first beat is written.
+
+A reset may be asserted and released at any phase of the clocks, including
+while a beat is crossing the FIFO between capture and fold. Each reset clears
+both sides of the FIFOs that it reaches, so both pointers restart at zero,
+and the beat in flight is either folded once or lost, never folded twice or
+changed. A beat captured up to 16 core cycles before a reset is asserted may
+end either way.
+
+Every control register is reset, or loads at every edge a value that the
+reset fixes, as the clock-gate enables and the registers at the input pins
+do. Data registers without a reset are only seen while their valid bit is
+high. The hold ring's output-stage count is reset as well, but the release
+port keeps choosing during a reset and empties the output stages of both
+rings within seven edges of the registered reset, from any state, so a reset
+of minimum length would clear the count even without its own reset term.
+
 What each reset does:
 
 * A core reset clears the intake, every ring, port, tracker, scheduler and
@@ -502,15 +592,28 @@ sequencer, update lane and SRAM clock pin. Such a gate sees a clock about
 250 ps earlier than the flops that drive its enable, so each enable comes
 straight from a flop computed a cycle ahead. Leaf gates below them, inferred
 in synthesis from register enables, serve register groups. The test enable
-of every gate is ``scan_en``. The capture flops, synchronizers, reset
-synchronizers and registered resets, the divider and the free-running cycle
-counters stay ungated. So do a few registers that take pulses which no flop
-predicts a cycle ahead (the discard windows, drift flags and notice counters
-of each tracker, the interval counters and rotation of the scheduler) and
+of every gate is ``scan_en``.
+
+Two gates open on pulses that no flop predicts a cycle ahead, so their
+enables take the pulse flops directly. The ring gate opens on the arriving
+valid, and it also clocks the ring's cycle counter. The tracker's notice gate
+serves the discard windows, drift flags and notice counters, and opens on a
+sequencer pulse, a fetched beat, a drift check or a drop count that moves
+(one compare of the synchronized count with its last value). The scheduler's
+interval prescaler keeps only its two low bits and a flag of their last count
+on the free clock, and the flag opens the gate of the upper eight bits once
+in four cycles.
+
+The capture flops, synchronizers, reset synchronizers and registered resets,
+the divider and the gate enable flops stay ungated. So do a few registers
+that take pulses which no flop predicts a cycle ahead (the refresh edges,
+due flags and rotation of the scheduler, the idle flags of the sequencers and
+the notice slots of the ports) and
 the falling-edge update lane registers, because the kit has no gate for a
 falling edge. A register whose synchronous reset overrides its enable also
 keeps its clock, because a gated clock would stop the reset. In the first
-synthesis 92.4% of the flops were behind gates.
+synthesis 92.4% of the flops were behind gates, and 95.2% in the synthesis
+with the idle gating of run r09.
 
 Scan
 ----

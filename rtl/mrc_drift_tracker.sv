@@ -303,8 +303,30 @@ module mrc_drift_tracker
     .read_data    (ram_read_data)
   );
 
+  // Notice clock gate
+  // The discard windows, drift flags and notice counters change only on a
+  // sequencer pulse, a fetched beat, a drift check or a moving drop count. None
+  // of these is known a cycle ahead, so the gate opens on the flops themselves
+  // and on one compare of the drop count.
+  logic [3:0] drop_binary;
+  logic [3:0] drop_last;
+  logic [3:0] drop_step;
+  logic [8:0] drop_sum;
+  logic       drop_moving;
+  logic       notice_clk;
+
+  assign drop_moving = drop_binary != drop_last || drop_step != 4'd0;
+
+  mrc_clock_gate u_notice_gate (
+    .clk         (clk),
+    .enable      (fifo_rst | count_clear | beat_valid | check_valid | (|discard_start) | (|discard_end)
+                  | drop_moving),
+    .test_enable (scan_en),
+    .gated_clk   (notice_clk)
+  );
+
   // Discard windows and drift flags
-  always_ff @(posedge clk)
+  always_ff @(posedge notice_clk)
     if (rst) begin
       discard_window <= '0;
       drift          <= '0;
@@ -325,7 +347,7 @@ module mrc_drift_tracker
   // Discard counter
   // The notice reads the count in the clearing cycle, so a discard in that cycle
   // starts the next count instead of being lost.
-  always_ff @(posedge clk)
+  always_ff @(posedge notice_clk)
     if (rst)
       discard_count <= '0;
     else if (count_clear)
@@ -334,28 +356,23 @@ module mrc_drift_tracker
       discard_count <= discard_count + 16'd1;
 
   // Drop counter
-  logic [3:0] drop_binary;
-  logic [3:0] drop_last;
-  logic [3:0] drop_step;
-  logic [8:0] drop_sum;
-
   assign drop_binary = {drop_gray_sync[3],
                         ^drop_gray_sync[3:2],
                         ^drop_gray_sync[3:1],
                         ^drop_gray_sync[3:0]};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge notice_clk)
     if (fifo_rst) begin
       drop_last <= '0;
       drop_step <= '0;
-    end else if (drop_binary != drop_last || drop_step != 4'd0) begin
+    end else if (drop_moving) begin
       drop_last <= drop_binary;
       drop_step <= drop_binary - drop_last;
     end
 
   assign drop_sum = {1'b0, drop_count} + {5'd0, drop_step};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge notice_clk)
     if (rst)
       drop_count <= '0;
     else if (count_clear)

@@ -23,25 +23,6 @@ module mrc_hold_ring
   output logic [7:0]  occupancy
 );
 
-  // Cycle counter
-  // Free-running and ungated, so that epochs advance while the ring is idle.
-  logic [8:0] cycle;
-  logic [2:0] epoch;
-  logic [5:0] phase;
-  logic       rollover;
-  logic [2:0] next_epoch;
-
-  always_ff @(posedge clk)
-    if (rst)
-      cycle <= '0;
-    else
-      cycle <= cycle + 9'd1;
-
-  assign epoch      = cycle[8:6];
-  assign phase      = cycle[5:0];
-  assign rollover   = &phase;
-  assign next_epoch = epoch + 3'd1;
-
   // Unit clock gate
   logic ring_open;
   logic ring_clk;
@@ -58,6 +39,28 @@ module mrc_hold_ring
     .test_enable (scan_en),
     .gated_clk   (ring_clk)
   );
+
+  // Cycle counter
+  // It runs behind the ring gate, which is open in every cycle in which the ring
+  // holds an entry, so it stops only with an empty ring, where every epoch counter
+  // is zero. An entry that arrives after a stop starts from the epoch and phase
+  // the counter kept, and the age bound holds from any start.
+  logic [8:0] cycle;
+  logic [2:0] epoch;
+  logic [5:0] phase;
+  logic       rollover;
+  logic [2:0] next_epoch;
+
+  always_ff @(posedge ring_clk)
+    if (rst)
+      cycle <= '0;
+    else
+      cycle <= cycle + 9'd1;
+
+  assign epoch      = cycle[8:6];
+  assign phase      = cycle[5:0];
+  assign rollover   = &phase;
+  assign next_epoch = epoch + 3'd1;
 
   // Pointers and counts
   logic [6:0]  write_pointer;

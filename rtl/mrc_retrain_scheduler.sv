@@ -36,16 +36,37 @@ module mrc_retrain_scheduler #(
     end
 
   // Interval time base, one tick per 1024 cycles
-  logic [9:0] prescale;
+  // Only the two low bits and the flag of their last count run on the free clock.
+  // The upper eight bits step behind a gate that the flag opens once in four cycles.
+  logic [1:0] prescale_low;
+  logic       low_last;
+  logic [7:0] prescale_high;
+  logic       prescale_clk;
   logic       tick;
 
   always_ff @(posedge clk)
-    if (rst)
-      prescale <= '0;
-    else
-      prescale <= prescale + 10'd1;
+    if (rst) begin
+      prescale_low <= '0;
+      low_last     <= 1'b0;
+    end else begin
+      prescale_low <= prescale_low + 2'd1;
+      low_last     <= prescale_low == 2'd2;
+    end
 
-  assign tick = &prescale;
+  mrc_clock_gate u_prescale_gate (
+    .clk         (clk),
+    .enable      (low_last | rst),
+    .test_enable (scan_en),
+    .gated_clk   (prescale_clk)
+  );
+
+  always_ff @(posedge prescale_clk)
+    if (rst)
+      prescale_high <= '0;
+    else
+      prescale_high <= prescale_high + 8'd1;
+
+  assign tick = low_last && &prescale_high;
 
   // Sequencer ownership
   logic [2:0] seq_rank [NUM_SEQ];
