@@ -34,7 +34,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # Scan enable is low in functional operation. The flow leaves it free
 # (MRC_SCAN_EN_FREE) so that the shift paths of the chains get hold repair too.
-if {![info exists ::env(MRC_SCAN_EN_FREE)]} {
+if {![info exists ::env(MRC_SCAN_EN_FREE)] || $::env(MRC_SCAN_EN_FREE) ne "1"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
