@@ -144,3 +144,69 @@ Second review
        never low two cycles in a row). The check takes four cycles per entry,
        which makes the minimum limit 700 cycles.
      - ``drift`` (ready at the slowest rate the rule allows)
+
+Review of the idle clock gating
+-------------------------------
+
+The gating that moved ungated flops behind clock gates for idle power (the
+ring cycle counters, a notice gate in each drift tracker and the scheduler's
+prescaler) changes the gating architecture, so it was reviewed from the
+requirements and the specification alone. The reviewer worked the cases below
+through unit benches of the ring, tracker and scheduler and through the block
+bench, and reasoned through the scan and timing cases without simulating them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ring cycle counter behind the ring gate holds 0 from reset release
+       to the first entry and keeps its value through every empty period. In
+       the example of the section Defer check the read then enters at count 0
+       instead of 29, its age bound is 204 instead of 233 and the release
+       bound 698 instead of 727, so a read limit of 726 passes where the
+       specification says it defers. Over random traffic the bound differed
+       from the specification's formula in about half of all cycles, by up
+       to 62 cycles either way. No bound fell below the true age.
+     - medium
+     - The cycle counters stay on the free clock (72 flops). The notice gate
+       and the prescaler split stay.
+     - ``ages`` (one-cycle boundary of the defer check); a ring unit bench
+       that failed 213 boundary checks with the gated counter and passed 216
+       on the free one
+   * - G2
+     - Notice gate: drops while the gate is closed, beats, drift checks,
+       sequencer pulses, and core and monitor resets at random points; the
+       enable reads flops behind the same gate.
+     - none
+     - Every gated flop changes only under a term of the enable, and the FIFO
+       reset term contains the core reset.
+     - tracker unit bench in lock step with the ungated tracker (400,228
+       cycles, 10,011 drops while closed, no mismatch); ``reset_core``,
+       ``reset_mon``
+   * - G3
+     - Prescaler split: the tick cadence across the gated boundary, with
+       resets of 1 to 6 cycles at random phases.
+     - none
+     - The flag equals the low count's last value from every reset, so the
+       10-bit count is unchanged.
+     - scheduler unit bench (803 ticks, all 1,024 cycles apart)
+   * - G4
+     - The two new gates become unit gates near the root, and the notice
+       gate's enable is an OR of seven terms with a Gray decode and a 4-bit
+       compare, facing an early clock.
+     - open
+     - Not shown as a fault. Their clock-gating setup is timed in the flow
+       and by sign-off, and the flow reports the worst unit gate enable
+       slack at each stage.
+     - clock-gating setup in the stage figures of the next run
+   * - G5
+     - Scan shift with ``scan_en`` at the new gates' test enable.
+     - none
+     - Every new gate takes ``scan_en``; reasoned, not simulated.
+     - scan shift simulation of the routed database

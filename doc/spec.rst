@@ -156,11 +156,8 @@ Class ages
 The defer check needs an upper bound on the age of the oldest held request
 of each class, and a timestamp per SRAM word would cost 16 bits of every
 word. Instead each ring keeps, for each class, eight counters, one for each
-of the last eight epochs of 64 cycles. A 9-bit cycle counter gives the epoch
-(bits 8 to 6) and the phase within it (bits 5 to 0). It runs behind the ring's
-clock gate, so it advances in every cycle in which the ring holds an entry and
-stops with an empty ring. Every epoch counter is zero then, so the bound below
-holds from whatever epoch and phase the counter kept. An entry
+of the last eight epochs of 64 cycles. A free-running 9-bit cycle counter
+gives the epoch (bits 8 to 6) and the phase within it (bits 5 to 0). An entry
 that enters the ring increments the counter of its class and the current
 epoch. Because the ring is a FIFO, an entry of a class that leaves always
 belongs to that class's oldest non-empty epoch, so that counter is
@@ -595,8 +592,7 @@ in synthesis from register enables, serve register groups. The test enable
 of every gate is ``scan_en``.
 
 Two gates open on pulses that no flop predicts a cycle ahead, so their
-enables take the pulse flops directly. The ring gate opens on the arriving
-valid, and it also clocks the ring's cycle counter. The tracker's notice gate
+enables take the pulse flops directly. The tracker's notice gate
 serves the discard windows, drift flags and notice counters, and opens on a
 sequencer pulse, a fetched beat, a drift check or a drop count that moves
 (one compare of the synchronized count with its last value). The scheduler's
@@ -605,15 +601,16 @@ on the free clock, and the flag opens the gate of the upper eight bits once
 in four cycles.
 
 The capture flops, synchronizers, reset synchronizers and registered resets,
-the divider and the gate enable flops stay ungated. So do a few registers
+the divider, the rings' cycle counters (the defer check's exact timing counts
+every cycle from reset) and the gate enable flops stay ungated. So do a few registers
 that take pulses which no flop predicts a cycle ahead (the refresh edges,
 due flags and rotation of the scheduler, the idle flags of the sequencers and
 the notice slots of the ports) and
 the falling-edge update lane registers, because the kit has no gate for a
 falling edge. A register whose synchronous reset overrides its enable also
 keeps its clock, because a gated clock would stop the reset. In the first
-synthesis 92.4% of the flops were behind gates, and 95.2% in the synthesis
-with the idle gating of run r09.
+synthesis 92.4% of the flops were behind gates. The README gives the share of
+the current synthesis.
 
 Scan
 ----

@@ -41,17 +41,14 @@ module mrc_hold_ring
   );
 
   // Cycle counter
-  // It runs behind the ring gate, which is open in every cycle in which the ring
-  // holds an entry, so it stops only with an empty ring, where every epoch counter
-  // is zero. An entry that arrives after a stop starts from the epoch and phase
-  // the counter kept, and the age bound holds from any start.
+  // Free-running and ungated, so that epochs advance while the ring is idle.
   logic [8:0] cycle;
   logic [2:0] epoch;
   logic [5:0] phase;
   logic       rollover;
   logic [2:0] next_epoch;
 
-  always_ff @(posedge ring_clk)
+  always_ff @(posedge clk)
     if (rst)
       cycle <= '0;
     else
