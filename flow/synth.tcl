@@ -3,6 +3,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays
+# Arrays are mapped to flops word by word before generic synthesis. Left to memory
+# inference, arrays such as the scheduler's interval counters get their write ports
+# merged into wider words, and the flops then no longer carry the RTL's names.
+procs
+memory_map
+
 # Coarse and fine generic synthesis, flat
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
@@ -22,7 +29,11 @@ clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(MR
 tee -o $::env(REPORTS_DIR)/synth_clockgate.txt select -count t:ICGx1_ASAP7_75t_R
 
 # Latches and flops
+# Each flop takes the name of the register bit it holds, which the comparison with
+# the RTL pairs on.
 techmap -map $::env(LATCH_MAP_FILE)
+splitnets
+renames -wire t:*DFF*
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero

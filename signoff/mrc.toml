@@ -47,11 +47,10 @@ reason = "scan flops are swapped in and stitched after placement"
 
 # Clock-domain crossings in func
 # Each monitor lane's FIFO pointers, drop count and the tracker's init flag cross
-# through two-flop synchronizers. The drop count's top bit equals the Gray code's,
-# so synthesis keeps one register under the binary name in some lanes.
+# through two-flop synchronizers.
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_sub[*].u_capture.write_gray", "g_sub[*].u_capture.drop_gray", "g_sub[*].u_capture.drop_binary[3]", "g_sub[*].u_tracker.read_gray", "g_sub[*].u_tracker.init_done"]
+from = ["g_sub[*].u_capture.write_gray", "g_sub[*].u_capture.drop_gray", "g_sub[*].u_tracker.read_gray", "g_sub[*].u_tracker.init_done"]
 reason = "Gray-coded FIFO pointers and drop count, one bit changing per write or drop; init_done is a level held until the next core reset"
 
 [[crossing]]
