@@ -51,7 +51,7 @@ FLOORPLAN_INPUTS := flow/geometry.tcl flow/scan_swap.tcl flow/pins.tcl flow/macr
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS       := flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
 ROUTE_INPUTS     := flow/check_global_route.tcl
-FINAL_INPUTS     := flow/final_rc.tcl scripts/layout_image.py
+FINAL_INPUTS     := flow/final_rc.tcl
 
 # Content stamps
 # A stage runs again only when the hash of its inputs, the previous stage's stamp and
@@ -115,8 +115,8 @@ eco: route
 
 final: route
 	$(call staged,final,$(FINAL_INPUTS) $(STAMPS)/route,$(RESULTS)/6_final.gds,\
-		$(ORFS) do-finish do-gds && $(MAKE) --no-print-directory stage-figures STAGE=6_final && \
-		$(PYTHON) scripts/layout_image.py $(RESULTS)/6_final.gds doc/layout.png)
+		$(ORFS) do-finish do-gds && $(MAKE) --no-print-directory stage-figures STAGE=6_final)
+	$(MAKE) --no-print-directory pictures
 
 # Timing at SS and FF, area and routing figures of one stage's database
 stage-figures:
@@ -270,8 +270,12 @@ signoff: final
 	@mkdir -p $(BUILD)/checks
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	for target in handoff-phy handoff-check handoff-check-fails handoff-lanes handoff-lanes-fails lane-report; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
 	for target in four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails \
-			scan-shift scan-shift-fails clock-figures clock-figures-fails idle-power idle-power-fails; do \
+			scan-shift scan-shift-fails clock-figures clock-figures-fails idle-power idle-power-fails \
+			power-breakdown power-breakdown-fails; do \
 		$(MAKE) --no-print-directory $$target SCAN_ODB=$(RESULTS)/6_final.odb NETLIST=$(BUILD)/handoff/mrc.v \
 			|| failed="$$failed $$target"; \
 	done; \
