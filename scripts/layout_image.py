@@ -6,6 +6,8 @@ import sys
 
 import klayout.lay as lay
 
+from layout_picture import stamp_png
+
 # Layers shown: M4 to M7 and the outline. M1 to M3, the cell outlines and the straps above M7
 # would hide the signal routing.
 SHOWN = {(40, 0), (50, 0), (60, 0), (70, 0), (235, 0)}
@@ -37,6 +39,8 @@ view.zoom_fit()
 cell_box = view.active_cellview().cell.dbbox()
 height = max(1, round(args.width * cell_box.height() / cell_box.width()))
 view.save_image(args.png, args.width, height)
+stamp_png(args.png, {"Software": "scripts/layout_image.py", "Source": os.path.basename(args.gds),
+                     "Description": "Routed layout, M4 to M7"})
 
 size = os.path.getsize(args.png)
 print(f"layout_image: {args.png}, {args.width} x {height}, {size // 1024} kB")
