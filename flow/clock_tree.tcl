@@ -102,6 +102,7 @@ if {$::mrc_divider eq ""} {
 # flop ended 30 um inside the core), which stretches the lane's tree and its
 # capture skew. Detailed placement legalizes them after the tree.
 set moved 0
+set capture_flops {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^mon_(valid|data)\d} [$bterm getName]]} {
     continue
@@ -126,6 +127,7 @@ foreach bterm [$block getBTerms] {
     }
     set x [expr {$anchor_x - [[$inst getMaster] getWidth]}]
     $inst setLocation [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}] $anchor_y
+    lappend capture_flops $inst
     incr moved
   }
 }
@@ -133,4 +135,21 @@ if {$moved != 68} {
   utl::error FLW 963 "moved $moved capture flops to their pins, expected 68"
 }
 
-puts "Clock tree: [llength $::mrc_sram_gates] SRAM gates detached, divider at the east edge, $moved capture flops at their pins"
+# Capture flops leave the lane's tree while it is built
+# They go on a buffer of their own at the lane's clock pin after the tree, so that
+# they see the lane clock first. The builder would pad them to the gated FIFO branch.
+set ::mrc_capture_flops {}
+foreach inst $capture_flops {
+  set clock_pin [$inst findITerm CLK]
+  set port ""
+  foreach bterm [[$clock_pin getNet] getBTerms] {
+    set port [$bterm getName]
+  }
+  if {![regexp {^mon_clk(\d)$} $port -> lane]} {
+    utl::error FLW 967 "capture flop [$inst getName] is not clocked from a mon_clk pin"
+  }
+  $clock_pin disconnect
+  dict lappend ::mrc_capture_flops $lane [$inst getName]
+}
+
+puts "Clock tree: [llength $::mrc_sram_gates] SRAM gates detached, divider at the east edge, $moved capture flops at their pins and detached"

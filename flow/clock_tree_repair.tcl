@@ -1,11 +1,183 @@
-# After the tree: SRAM gates and divider back on the tree, propagated constraints,
-# then timing repair and legalization
+# After the tree: the top of the core_clk tree and the lane capture clocks by
+# script, SRAM gates and divider back on the tree, propagated constraints, then
+# timing repair and legalization
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::mrc_core [$block getCoreArea]
+set ::mrc_site [[lindex [$block getRows] 0] getSite]
+
+proc snap_to_row {inst x y} {
+  set core $::mrc_core
+  set site $::mrc_site
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$site getHeight])}]
+  $inst setLocation [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}] \
+    [expr {[$core yMin] + ($y - [$core yMin]) / [$site getHeight] * [$site getHeight]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Lane capture clocks
+# Each lane's 17 capture flops hang on one buffer beside them at the pins, the
+# shortest branch from mon_clkK. The gated FIFO side of the lane arrives later,
+# and hold repair below covers the capture-to-FIFO paths.
+set capture_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+dict for {lane names} $::mrc_capture_flops {
+  set port [$block findBTerm mon_clk$lane]
+  set buffer [odb::dbInst_create $block $capture_buffer mon_capture_clkbuf$lane]
+  set net [odb::dbNet_create $block mon_capture_clk$lane]
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm Y] connect $net
+  $net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    [$inst findITerm CLK] connect $net
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  snap_to_row $buffer [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+}
+puts "Clock tree: [dict size $::mrc_capture_flops] lanes' capture flops on a buffer at their pins"
+
+# Dummy loads
+# The builder hangs inverters on light branches to balance them. They toggle in
+# idle and load the tree, and the branches are balanced below by delay instead.
+set dummies 0
+foreach inst [$block getInsts] {
+  if {[string match clkload* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr dummies
+  }
+}
+puts "Clock tree: $dummies dummy loads removed"
+
+# Root of core_clk at its pin
+# The builder puts its root buffers at the centre of the sinks, so the port's
+# driver would charge 90 um of wire. They move beside the pin, one size up, and
+# drive the trunk instead.
+set root [$block findNet core_clk]
+lassign [pin_centre [$block findBTerm core_clk]] pin_x pin_y
+set root_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst swapMaster $root_buffer
+  snap_to_row $inst [expr {$pin_x - [$root_buffer getWidth]}] $pin_y
+  puts "Clock tree: root buffer [$inst getName] at the core_clk pin"
+}
+
+# Tree nets below a net, through buffers and clock gates, with the registers they clock
+proc clock_subtree {net} {
+  set buffers {}
+  set registers {}
+  set others 0
+  set todo [list $net]
+  while {[llength $todo] > 0} {
+    set current [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend buffers $inst
+        lappend todo [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^S?DF} $master]} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+  }
+  return [list $buffers $registers $others]
+}
+
+# Buffers that drive one gate or buffer only
+# The builder gives every gated net a root buffer and a level, even a net with one
+# leaf gate on it. These buffers add about 20 ps each and isolate nothing.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$output getBTerms]] > 0 || $input eq $root} {
+    continue
+  }
+  set load_master [[[[lindex $loads 0] getInst] getMaster] getName]
+  if {![regexp {^(ICG|BUF)} $load_master]} {
+    continue
+  }
+  [lindex $loads 0] disconnect
+  [lindex $loads 0] connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr bypassed
+}
+puts "Clock tree: $bypassed single-load buffers taken out"
+
+# Leaf gates that drive their registers directly
+# A leaf gate with up to 40 registers behind it drives them itself, one to three
+# sizes up and at their centre, in place of the builder's two buffer levels.
+set collapsed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_icg [$inst getName]]} {
+    continue
+  }
+  if {[lsearch -exact $::mrc_sram_gates [$inst getName]] >= 0} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  lassign [clock_subtree $gated] buffers registers others
+  set count [llength $registers]
+  if {$others > 0 || [llength $buffers] == 0 || $count > 40} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  set drive [expr {$count <= 8 ? 2 : ($count <= 20 ? 3 : 4)}]
+  $inst swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_SL]
+  snap_to_row $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr collapsed
+}
+puts "Clock tree: $collapsed leaf gates drive their registers directly"
 
 # Register tree of core_clk: nets reached from the pin through buffers only, with
 # the centre of the flops that each one clocks
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set root [$block findNet core_clk]
 set todo [list $root]
 set leaves {}
 while {[llength $todo] > 0} {
@@ -89,10 +261,6 @@ if {[info exists ::env(MRC_SCAN_EN_FREE)]} {
 
 estimate_parasitics -placement
 
-# Delay chain ahead of the ungated registers
-# The builder pads the ungated register tree to the latency it expects of the gated
-# branches, and overshoots by about 100 ps (250 ps of padding). Remove padding from
-# its end while the ungated registers still arrive after the gated ones on average.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -114,37 +282,200 @@ foreach pin [all_registers -rise_clock core_clk -clock_pins] {
     lappend gated_pins $pin
   }
 }
-set removed 0
-while {1} {
-  set ungated_mean [mean_arrival $ungated_pins]
-  set gated_mean [mean_arrival $gated_pins]
-  set head [$block findInst clkbuf_regs_0_core_clk]
-  if {$head eq "NULL"} {
-    break
+
+# Latest arrival below each net of the core_clk tree, through buffers and gates
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+proc latest_below {net} {
+  upvar #0 ::mrc_latest latest
+  set key [$net getName]
+  if {[dict exists $latest $key]} {
+    return [dict get $latest $key]
   }
-  set feed [[$head findITerm A] getNet]
-  set padding ""
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
-      set padding [$iterm getInst]
+  set value ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set below ""
+    if {[regexp {^S?DF} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set below [get_property [sta_pin $iterm] arrival_max_rise]
+    } elseif {[regexp {^(BUF|ICG)} $master]} {
+      set output [lindex [lsearch -inline -all -not [list [$inst findITerm Y] [$inst findITerm GCLK]] NULL] 0]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        set below [latest_below [$output getNet]]
+      }
+    }
+    if {$below ne "" && ($value eq "" || $below > $value)} {
+      set value $below
     }
   }
-  if {$padding eq "" || $ungated_mean - $gated_mean < 15.0} {
+  dict set latest $key $value
+  return $value
+}
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    foreach name {Y GCLK} {
+      set output [$inst findITerm $name]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        lappend children [$output getNet]
+      }
+    }
+  }
+  return $children
+}
+
+# Padding on the latest path
+# The builder pads whole branches to the latency it expects of the others, and
+# the restructuring above shortened them unevenly. While the latest register sits
+# behind a padding buffer, that buffer is taken out.
+proc latest_register {pins} {
+  set worst ""
+  set worst_arrival 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$worst eq "" || $arrival > $worst_arrival} {
+      set worst $pin
+      set worst_arrival $arrival
+    }
+  }
+  return [list $worst $worst_arrival]
+}
+set core_register_pins {}
+foreach pin [concat $ungated_pins $gated_pins] {
+  if {![string match $::mrc_divider/* [get_full_name $pin]]} {
+    lappend core_register_pins $pin
+  }
+}
+set removed 0
+for {set round 0} {$round < 40} {incr round} {
+  lassign [latest_register $core_register_pins] worst worst_arrival
+  set net [$block findNet [get_full_name [get_nets -of_objects $worst]]]
+  set padding ""
+  while {$net ne "NULL" && $net ne $root && $padding eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match delaybuf_* [$driver getName]] && [llength [$net getITerms]] == 2} {
+      set padding $driver
+    }
+    set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+    set net [$input getNet]
+  }
+  if {$padding eq ""} {
     break
   }
+  set output [[$padding findITerm Y] getNet]
   set upstream [[$padding findITerm A] getNet]
-  if {[llength [$feed getITerms]] != 2} {
-    break
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
   }
-  [$head findITerm A] disconnect
-  [$head findITerm A] connect $upstream
   odb::dbInst_destroy $padding
-  odb::dbNet_destroy $feed
+  odb::dbNet_destroy $output
   incr removed
   estimate_parasitics -placement
 }
-puts [format "Clock tree: %d delay buffers removed, ungated registers at %.1f ps, gated at %.1f ps on average" \
-  $removed $ungated_mean $gated_mean]
+lassign [latest_register $core_register_pins] worst target
+puts [format "Clock tree: %d padding buffers taken off the latest path, latest register at %.1f ps" $removed $target]
+
+# Early branches
+# A branch whose latest register is more than 25 ps ahead of the latest of all gets
+# a buffer at its top, sized to the loads it takes over, so that its registers move
+# up together by 15 to 25 ps. Branches are searched from the root down, one buffer
+# a branch per round, and the tree is timed again after each round.
+set padded 0
+set settled {}
+for {set round 0} {$round < 8} {incr round} {
+  set ::mrc_latest {}
+  set early_nets {}
+  set todo [clock_children $root]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set below [latest_below $net]
+    if {$below eq ""} {
+      continue
+    }
+    if {$target - $below > 25.0 && [lsearch -exact $settled [$net getName]] < 0} {
+      lappend early_nets $net
+    } else {
+      set todo [concat $todo [clock_children $net]]
+    }
+  }
+  if {[llength $early_nets] == 0} {
+    break
+  }
+  foreach net $early_nets {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } else {
+        set driver [$iterm getInst]
+      }
+    }
+    set cell [expr {$loads <= 4 ? "BUFx2_ASAP7_75t_SL" : ($loads <= 12 ? "BUFx4f_ASAP7_75t_SL" : "BUFx6f_ASAP7_75t_SL")}]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [$net getName]]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkpad_$padded -net_name clkpad_net_$padded
+    incr padded
+  }
+  estimate_parasitics -placement
+
+  # A buffer that moved its branch past the latest register is taken out again,
+  # and its branch is left as it was. insert_buffer puts the new buffer on the
+  # branch's own net, as its driver.
+  set ::mrc_latest {}
+  foreach net $early_nets {
+    set below [latest_below $net]
+    if {$below eq "" || $below <= $target + 5.0} {
+      continue
+    }
+    set pad ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkpad_* [[$iterm getInst] getName]]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq ""} {
+      continue
+    }
+    set upstream [[$pad findITerm A] getNet]
+    odb::dbInst_destroy $pad
+    foreach load [$net getITerms] {
+      $load disconnect
+      $load connect $upstream
+    }
+    odb::dbNet_destroy $net
+    lappend settled [$upstream getName]
+    incr padded -1
+  }
+  estimate_parasitics -placement
+}
+estimate_parasitics -placement
+set ungated_mean [mean_arrival $ungated_pins]
+set gated_mean [mean_arrival $gated_pins]
+puts [format "Clock tree: %d delay buffers on early branches; ungated registers at %.1f ps, gated at %.1f ps on average" \
+  $padded $ungated_mean $gated_mean]
 
 # Early branch for the divider
 # The update lane registers take data from core registers, so upd_clk should reach
@@ -249,6 +580,70 @@ foreach name $::mrc_sram_gates {
     estimate_parasitics -placement
   }
   puts [format "Clock tree: %s clocks its macro %.1f ps after the registers' mean" $name $late]
+}
+
+# Matched input delays at the capture flops
+# In shift the lane inputs may change right at the pin's clock edge, and the
+# capture flops see mon_clkK one buffer later. Every capture input of a lane gets
+# the same delay cell beside its flop, the smallest that gives 10 ps of shift hold
+# at both corners. Shift hold at these pins is the functional hold less the 600 ps
+# by which the functional window's minimum input delay exceeds the shift one.
+proc capture_hold {pins corner} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach path [find_timing_paths -path_delay min -to $pin -corner $corner] {
+      set worst [expr {min($worst, [get_property $path slack] - 600.0)}]
+    }
+  }
+  return $worst
+}
+proc capture_setup {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach path [find_timing_paths -path_delay max -to $pin] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+dict for {lane names} $::mrc_capture_flops {
+  set pins {}
+  foreach name $names {
+    lappend pins [get_pins [string map {\\ {}} $name]/D]
+  }
+  set inserted {}
+  set choice -1
+  while {min([capture_hold $pins fast], [capture_hold $pins slow]) < 10.0} {
+    incr choice
+    if {$choice >= [llength $delay_cells]} {
+      utl::error FLW 975 "lane $lane: shift hold at the capture flops still misses with [lindex $delay_cells end]"
+    }
+    set cell [lindex $delay_cells $choice]
+    if {[llength $inserted] == 0} {
+      foreach pin $pins name $names {
+        set flop [$block findInst $name]
+        lassign [$flop getLocation] x y
+        set cell_name mon_capture_delay${lane}_[llength $inserted]
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $cell_name \
+          -net_name ${cell_name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        lappend inserted $cell_name
+      }
+    } else {
+      foreach name $names {
+        set delay_net [[[$block findInst $name] findITerm D] getNet]
+        foreach iterm [$delay_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            [$iterm getInst] swapMaster [[ord::get_db] findMaster $cell]
+          }
+        }
+      }
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "Clock tree: lane %d capture inputs behind %s, shift hold %.1f ps at FF and %.1f ps at SS, functional setup %.1f ps" \
+    $lane [expr {$choice < 0 ? "no delay cell" : [lindex $delay_cells $choice]}] \
+    [capture_hold $pins fast] [capture_hold $pins slow] [capture_setup $pins]]
 }
 
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/4_cts_setup_before_repair.rpt

@@ -56,6 +56,10 @@ export PLACE_DENSITY        = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/check_place.tcl
 export HOLD_SLACK_MARGIN     = 20
+# The placement estimate read 289 ps where the extraction gave 323 on a net of the
+# 320 ps limit, so the resizer keeps 15% of slew and 10% of capacitance in hand.
+export SLEW_MARGIN           = 15
+export CAP_MARGIN            = 10
 export SETUP_SLACK_MARGIN    = 0
 export SKIP_REPORT_METRICS   = 1
 

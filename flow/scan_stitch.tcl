@@ -80,9 +80,32 @@ proc crossing_landing {inst domain} {
   return 0
 }
 
-# Net that an input port drives into the core, past a port buffer
+# Port buffers of the scan ports
+# The flow buffers the ports before global placement, while the scan ports are
+# still tied off in the RTL, so a scan port gets its buffer here, at its pin.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set site [[lindex [$block getRows] 0] getSite]
+proc place_at_port {inst port} {
+  global block site
+  set core [$block getCoreArea]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$site getHeight])}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / [$site getHeight] * [$site getHeight]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Net that an input port drives into the core, past its port buffer
 proc port_input_net {block port} {
-  set net [[$block findBTerm $port] getNet]
+  global port_buffer
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [string map {[ _ ] {}} $port]]
+    $bterm connect $net
+  }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set output [[[lindex $loads 0] getInst] findITerm Y]
@@ -91,7 +114,16 @@ proc port_input_net {block port} {
     }
     return [$output getNet]
   }
-  return $net
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  place_at_port $buffer $bterm
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_buffered]
+  [$buffer findITerm Y] connect $output
+  return $output
 }
 
 # Collect the scan flops by domain and edge
@@ -189,20 +221,31 @@ dict for {chain flops} $chains {
   # Last flop to scan_out, past a port buffer if there is one
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_out$chain"]
+    $port connect $port_net
+  }
   set driver ""
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    set buffer_input [$driver findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $source_net
-  } else {
-    $port disconnect
-    $port connect $source_net
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver ne ""} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm disconnect
+        }
+      }
+    }
+    set driver [odb::dbInst_create $block $port_buffer port_buffer_scan_out$chain]
+    place_at_port $driver $port
+    [$driver findITerm Y] connect $port_net
   }
+  set buffer_input [$driver findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect $source_net
   puts $report [format "%2d %-5s %4d %s %s" $chain $domain [llength $flops] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }

@@ -91,20 +91,27 @@ proc spread {values} {
 }
 
 # Register fed from a port through its input buffer
+# The input's register, past its port buffer and the delay cell at the flop
 proc port_register {port} {
   set net [get_nets $port]
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    set inst [get_cells -of_objects $load]
-    if {[string match BUF* [get_property $inst ref_name]]} {
-      set net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
-      break
+  for {set stage 0} {$stage < 3} {incr stage} {
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set inst [get_cells -of_objects $load]
+      if {[llength [get_pins -quiet [get_full_name $inst]/CLK]] == 1} {
+        return $load
+      }
     }
-  }
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    set inst [get_cells -of_objects $load]
-    if {[llength [get_pins -quiet [get_full_name $inst]/CLK]] == 1} {
-      return $load
+    set next ""
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set inst [get_cells -of_objects $load]
+      if {[regexp {^(BUF|HB)} [get_property $inst ref_name]]} {
+        set next [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
+      }
     }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
   }
   return ""
 }

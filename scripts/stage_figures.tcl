@@ -55,6 +55,21 @@ dict set figures setup_tns_ps [format %.1f [sta::total_negative_slack -max]]
 dict set figures hold_wns_ps [format %.1f [sta::worst_slack -min]]
 dict set figures hold_tns_ps [format %.1f [sta::total_negative_slack -min]]
 
+# Clock-gating setup at the unit gates, whose enables face an early clock
+set unit_enables [get_pins -hierarchical *.u_icg/ENA]
+if {[llength $unit_enables] == 0} {
+  puts "ERROR: no unit gate enables found"
+  exit 1
+}
+set worst_enable ""
+foreach path [find_timing_paths -path_delay max -to $unit_enables -group_path_count 1000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  if {$worst_enable eq "" || $slack < $worst_enable} {
+    set worst_enable $slack
+  }
+}
+dict set figures unit_gate_setup_ps [expr {$worst_enable eq "" ? "untimed" : [format %.1f $worst_enable]}]
+
 # Area of standard cells, without fill and taps, and the core utilization
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
