@@ -99,3 +99,43 @@ record beside this file.
      - 0
      - 59,495 / 7,890 um2
      - ``r06_routing``
+   * - r09, idle and full-load power
+     - c128150 (r06 database)
+     - power check over the idle and workload windows
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r09_power``
+   * - r10, synthesis for the rtl check
+     - 9ecdc00
+     - synthesis, rtl check
+     -
+     -
+     -
+     -
+     -
+     - 49,977
+     - ``r10_rtl_check``
+   * - r11, timed scan inputs in shift
+     - c128150 (r06 database)
+     - sign-off's shift timing read back
+     -
+     -
+     - +4.6 on scan inputs
+     -
+     -
+     -
+     - ``r11_shift_timing``
+   * - r13, hand-off views of r06
+     - 53552ab (r06 database)
+     - hand-off views, model checks, flat lane timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r13_handoff``
