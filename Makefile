@@ -214,7 +214,7 @@ vt-share-fails:
 	@$(PYTHON) scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "vt-share-fails: rejected"; else echo "vt-share-fails: expected exit 1, got $$status"; exit 1; fi
 
-targets: four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails
+targets: four-state four-state-fails two-state-reset two-state-reset-fails gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails
 
 # Continuous integration: the function checks run beside the flow through placement
 ci:
@@ -227,8 +227,8 @@ ci:
 	if [ $$flow_status -ne 0 ] || [ $$function_status -ne 0 ]; then \
 		echo "CI: 0 passed, 1 failed"; exit 1; fi; \
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/ci_function.log || { echo "CI: 0 passed, 1 failed"; exit 1; }; \
-	echo "CI: function, model, flow through placement, early sign-off and the eight target checks passed"; \
-	echo "CI: 14 passed, 0 failed"
+	echo "CI: function, model, flow through placement, early sign-off and the ten target checks passed"; \
+	echo "CI: 16 passed, 0 failed"
 
 # Scan shift through every chain of the stitched database
 SCAN_ODB ?= $(RESULTS)/3_place.odb
@@ -273,7 +273,7 @@ signoff: final
 	for target in handoff-phy handoff-check handoff-check-fails handoff-lanes handoff-lanes-fails lane-report; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	for target in four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails \
+	for target in four-state four-state-fails two-state-reset two-state-reset-fails gated-flops gated-flops-fails vt-share vt-share-fails \
 			scan-shift scan-shift-fails clock-figures clock-figures-fails idle-power idle-power-fails \
 			power-breakdown power-breakdown-fails; do \
 		$(MAKE) --no-print-directory $$target SCAN_ODB=$(RESULTS)/6_final.odb NETLIST=$(BUILD)/handoff/mrc.v \

@@ -416,6 +416,9 @@ When the retrain goes ahead:
 
 * The rank's release port offers no header of that rank for 164 cycles, from
   the cycle after ``ref_active`` rose and was seen, plus two cycles of check.
+  Only after a controller stall longer than the ready rule allows can the
+  port still offer up to two headers of the rank in that time, those that had
+  left the ring for the port's pin and skid registers before the hold began.
 * The 80 update beats leave the pins within 172 core cycles after the
   registered rise of ``ref_active``, inside the 236-cycle refresh.
 * After the hold, a done notice is sent on the port.
@@ -462,8 +465,8 @@ Order and outcome where requests meet
      - folded in arrival order, neither lost
    * - one trim word
      - a beat and a prefetch read
-     - the prefetch sees the word with or without that one beat; the order is
-       free
+     - the prefetch sees the word as its read edge finds it, by the rule of
+       the section Prefetch timing of the MRC block specification
    * - one trim word
      - a beat and a commit write
      - cannot meet: the beat is discarded

@@ -35,6 +35,7 @@ RELEASE_MIN = 5
 COMMIT_END_MAX = m.PREFETCH_MAX + 10
 RING_TRACE_MAX = m.RING_PLACES + 8
 THRESHOLD_SETTLE = 4
+PREFETCH_MARGIN = 20
 STATE_LIMIT = 256
 
 # Beat outcomes
@@ -225,6 +226,14 @@ class FilterHistory:
     def add(self, cycle, states):
         self.entries.append((cycle, states))
 
+    def seen_by(self, read_edge, latency):
+        """States that a prefetch read at this edge finds, None when unknown."""
+        states = self.base
+        for cycle, entry in self.entries:
+            if m.prefetch_sees(cycle, read_edge, latency):
+                states = entry
+        return states
+
     def candidates(self, low, high, first=0):
         states = set()
         unknown = False
@@ -260,6 +269,18 @@ class RankState:
     interval_start: float
     flag_low: float = None
     flag_filter: tuple = None
+    flag_capture: int = None
+    flag_sure: bool = False
+
+
+@dataclass
+class CodeCheck:
+    """A retrain whose codes are judged once every lane's folds and due ranks are known."""
+    stream: Stream
+    filters: dict
+    rank: RankState
+    interval_low: float
+    lane_folds: list
 
 
 class Checker:
@@ -499,9 +520,11 @@ class Checker:
                 continue
             load_low = previous[event.lane]
             if notice.kind == m.NOTICE_DONE:
+                # A core reset between the last beat and the notice loses the notice of that retrain
                 stream = next((s for s in self.streams if s.lane == event.lane and s.rank == notice.rank
                                and s.ref_cycle is not None and not s.cut and s.notice_cycle is None
-                               and s.last < event.cycle), None)
+                               and s.last < event.cycle
+                               and not self.core_assert_between(s.last - UPD_RESET_GRACE, event.cycle)), None)
                 if stream is None:
                     self.error(event.cycle, f"done notice {event.value:016x} on port {event.lane} with no retrain "
                                             f"of rank {notice.rank} before it")
@@ -532,7 +555,7 @@ class Checker:
         for stream in self.streams:
             if (stream.ref_cycle is not None and not stream.cut and stream.notice_cycle is None
                     and stream.last + NOTICE_WAIT_MAX < self.end
-                    and not self.core_assert_between(stream.last, stream.last + NOTICE_WAIT_MAX)):
+                    and not self.core_assert_between(stream.last - UPD_RESET_GRACE, stream.last + NOTICE_WAIT_MAX)):
                 self.error(stream.last + NOTICE_WAIT_MAX, f"retrain of lane {stream.lane} rank {stream.rank} "
                                                           f"(last beat at {stream.last}) has no done notice")
         self.stats["notices"] = len(self.notices)
@@ -611,10 +634,85 @@ class Checker:
         return None
 
     def check_filters(self):
-        self.code_stats = {"decided": 0, "free_order": 0, "unknown": 0}
+        self.code_stats = {"decided": 0, "free_order": 0, "unknown": 0, "exact_retrains": 0}
+        self.code_checks = []
+        self.due_spans = []
         for lane in range(4):
             self.check_lane_filters(lane)
+        for check in self.code_checks:
+            if self.prefetch_known(check):
+                self.check_codes_exact(check)
+            else:
+                self.check_codes(check.stream, check.filters, check.rank, check.interval_low)
         self.stats.update(self.code_stats)
+
+    def prefetch_known(self, check):
+        """True when the trace fixes the read edge of every prefetch read up to the
+        schedules that the specification allows: the flag was set by one certain fold,
+        no interval ran, every beat of the lane near the prefetch surely folded or
+        surely did not, and a sequencer was free with no other rank due nearby."""
+        rank = check.rank
+        stream = check.stream
+        by_flag = rank.flag_low is not None and (check.interval_low is None or rank.flag_low <= check.interval_low)
+        if not by_flag or not rank.flag_sure or check.interval_low is not None:
+            return False
+        flag = rank.flag_capture
+        if self.registers.between(m.INTERVAL, flag - 2 * m.INTERVAL_UNIT, flag + PREFETCH_MARGIN) != {0}:
+            return False
+        # A beat that may or may not fold must keep its port edges clear of the reads
+        latest = m.prefetch_reads(flag, [cycle for cycle, _ in check.lane_folds], max(m.FOLD_LATENCIES),
+                                  max(m.FIRST_READ_DELAYS))[-1]
+        earliest = flag + min(m.FOLD_LATENCIES) + min(m.FIRST_READ_DELAYS)
+        if any(fold == MAYBE and cycle + max(m.FOLD_LATENCIES) >= earliest and cycle + min(m.FOLD_LATENCIES) - 2 <= latest
+               for cycle, fold in check.lane_folds):
+            return False
+        index = m.rank_index(stream.lane, stream.rank)
+        busy = 0
+        for other, start, end in self.due_spans:
+            if other == index or end < flag - PREFETCH_MARGIN or start > flag + PREFETCH_MARGIN:
+                continue
+            if other // 2 == stream.lane or abs(start - flag) <= PREFETCH_MARGIN or abs(end - flag) <= PREFETCH_MARGIN:
+                return False
+            busy += 1
+        return busy < self.num_seq
+
+    def check_codes_exact(self, check):
+        """Codes against the words as each prefetch schedule reads them; one schedule
+        must explain all 80 codes."""
+        stream = check.stream
+        flag = check.rank.flag_capture
+        captures = [cycle for cycle, fold in check.lane_folds if fold == YES]
+        codes = stream.codes
+        results = []
+        for latency, first_read, reads in m.prefetch_schedules(flag, captures):
+            expected = {}
+            for bit in range(m.DATA_BITS):
+                for direction in (m.READ, m.WRITE):
+                    expected[(bit, direction)] = check.filters[(stream.rank, bit, direction)].seen_by(
+                        reads[bit], latency)
+            misses = [key for key, states in expected.items() if states is not None
+                      and codes[m.update_position(key[1], key[0])] not in {m.filter_code(s) for s in states}]
+            results.append((len(misses), latency, first_read, expected, misses))
+        best = min(results, key=lambda result: result[0])
+        for bit in range(m.DATA_BITS):
+            for direction in (m.READ, m.WRITE):
+                choices = [result[3][(bit, direction)] for result in results]
+                if any(states is None for states in choices):
+                    self.code_stats["unknown"] += 1
+                elif len({m.filter_code(s) for states in choices for s in states}) == 1:
+                    self.code_stats["decided"] += 1
+                else:
+                    self.code_stats["free_order"] += 1
+        self.code_stats["exact_retrains"] += 1
+        if best[0]:
+            bit, direction = best[4][0]
+            position = m.update_position(direction, bit)
+            wanted = " or ".join(str(code) for code in sorted({m.filter_code(s) for result in results
+                                                               for s in result[3][(bit, direction)] or ()}))
+            self.error(stream.beats[position][0],
+                       f"retrain of lane {stream.lane} rank {stream.rank}: {'write' if direction else 'read'} code of "
+                       f"bit {bit} is {codes[position]}, model expects {wanted} (prefetch with capture latency "
+                       f"{best[1]} and first read {best[2]} edges after the flag, {best[0]} codes differ)")
 
     def check_lane_filters(self, lane):
         agenda = []
@@ -640,9 +738,20 @@ class Checker:
                 histories[key] = FilterHistory(frozenset([m.Filter()]))
             return histories[key]
 
+        # Folds of the lane, which take the trim port
+        lane_folds = []
+        for cycle, beat in self.beats[lane]:
+            if not beat.ignored:
+                fold, _, _ = self.classify(lane, cycle, beat)
+                if fold != NO:
+                    lane_folds.append((cycle, fold))
+
         for cycle, _, kind, item in agenda:
             if kind == "reset":
                 histories.clear()
+                for rank_number, rank in enumerate(ranks):
+                    if rank.flag_low is not None:
+                        self.due_spans.append((m.rank_index(lane, rank_number), rank.flag_low, cycle))
                 ranks = [RankState(cycle, cycle), RankState(cycle, cycle)]
             elif kind == "beat":
                 fold, _, _ = self.classify(lane, cycle, item)
@@ -658,6 +767,9 @@ class Checker:
                 if rank.flag_low is None and (states is None or any(m.drifted(s, threshold) for s in states)):
                     rank.flag_low = cycle + BEAT_LATENCY_MIN
                     rank.flag_filter = ((item.rank, item.bit, item.direction), len(filter_history.entries))
+                    rank.flag_capture = cycle
+                    rank.flag_sure = (fold == YES and states is not None and len(thresholds) == 1
+                                      and all(m.drifted(s, threshold) for s in states))
             else:
                 rank_number = item.rank
                 rise = item.ref_cycle if kind == "retrain" else item.rise
@@ -671,15 +783,23 @@ class Checker:
                     continue
                 if item.cut or len(item.beats) != m.UPDATE_BEATS:
                     continue
-                self.check_codes(item, histories, history, rank, interval_low)
+                filters = {(rank_number, bit, direction): history(rank_number, bit, direction)
+                           for bit in range(m.DATA_BITS) for direction in (m.READ, m.WRITE)}
+                self.code_checks.append(CodeCheck(item, filters, rank, interval_low, lane_folds))
+                starts = [value for value in (rank.flag_low, interval_low, rank.resync) if value is not None]
+                self.due_spans.append((m.rank_index(lane, rank_number), min(due) if due else min(starts),
+                                       item.last + COMMIT_END_MAX))
                 codes = item.codes
                 for bit in range(m.DATA_BITS):
                     for direction in (m.READ, m.WRITE):
                         code = codes[m.update_position(direction, bit)]
                         histories[(rank_number, bit, direction)] = FilterHistory(frozenset([m.Filter(code)]))
                 ranks[rank_number] = RankState(item.ref_cycle + CHECK_END, item.last - 4)
+        for rank_number, rank in enumerate(ranks):
+            if rank.flag_low is not None:
+                self.due_spans.append((m.rank_index(lane, rank_number), rank.flag_low, math.inf))
 
-    def check_codes(self, stream, histories, history, rank, interval_low):
+    def check_codes(self, stream, filters, rank, interval_low):
         bit_of_rise = m.ref_bit(stream.lane, stream.rank)
         previous_rise = self.latest_rise(bit_of_rise, stream.ref_cycle - 1)
         low = rank.resync
@@ -695,7 +815,7 @@ class Checker:
             for direction in (m.READ, m.WRITE):
                 key = (stream.rank, bit, direction)
                 first = rank.flag_filter[1] if by_flag and rank.flag_filter and rank.flag_filter[0] == key else 0
-                states, unknown = history(*key).candidates(low, high, first)
+                states, unknown = filters[key].candidates(low, high, first)
                 position = m.update_position(direction, bit)
                 actual = codes[position]
                 expected = {m.filter_code(state) for state in states}
@@ -882,7 +1002,8 @@ class Checker:
         rule_text = "" if self.rule else ", limits not judged (--stalls)"
         return (f"{stats.get('headers', 0)} headers released in order, {stats.get('config_packets', 0)} configuration "
                 f"packets, {stats.get('notices', 0)} notices, {stats.get('retrains', 0)} retrains and "
-                f"{stats.get('deferrals', 0)} deferrals; update codes {stats.get('decided', 0)} decided, "
+                f"{stats.get('deferrals', 0)} deferrals; update codes {stats.get('decided', 0)} decided "
+                f"({stats.get('exact_retrains', 0)} retrains with known prefetch reads), "
                 f"{stats.get('free_order', 0)} within the free order, {stats.get('unknown', 0)} undecidable; "
                 f"{stats.get('latency_judged', 0)} latencies judged ({stats.get('latency_held', 0)} held{worst_text})"
                 f"{rule_text}; {stats.get('defer_decided', 0)} defer decisions decided")

@@ -388,6 +388,41 @@ class TrimTable:
         self.drift[rank] = False
 
 
+# Prefetch timing, in core_clk edges. A beat is written to its trim word 9 or 10 edges
+# after the mon_clk edge that captures it, one value for every beat of a lane, and
+# takes the trim port at its read edge, two before the write. The first prefetch read
+# takes the first free edge from 6 or 7 edges after the write that set the flag, when
+# a sequencer is free, no other rank is due and no retrain runs on the subchannel.
+
+FOLD_LATENCIES = (9, 10)
+FIRST_READ_DELAYS = (6, 7)
+
+
+def prefetch_reads(flag_capture, lane_captures, latency, first_read):
+    """Read edges of the 40 prefetch reads, in bit order."""
+    taken = set()
+    for capture in lane_captures:
+        taken.update((capture + latency - 2, capture + latency))
+    edge = flag_capture + latency + first_read
+    reads = []
+    while len(reads) < DATA_BITS:
+        if edge not in taken:
+            reads.append(edge)
+        edge += 1
+    return reads
+
+
+def prefetch_schedules(flag_capture, lane_captures):
+    """Every schedule that the specification allows, as (latency, first read, read edges)."""
+    return [(latency, first_read, prefetch_reads(flag_capture, lane_captures, latency, first_read))
+            for latency in FOLD_LATENCIES for first_read in FIRST_READ_DELAYS]
+
+
+def prefetch_sees(beat_capture, read_edge, latency):
+    """True when the read finds the word written by the beat."""
+    return beat_capture + latency < read_edge
+
+
 def retrain_codes(words):
     """The 80 new codes in update beat order from the 40 prefetched words of a rank."""
     codes = []
@@ -451,6 +486,36 @@ class ClassAges:
             if self.counts[request_class][(self.epoch - distance) % self.EPOCHS]:
                 return self.EPOCH_CYCLES * distance + phase + AGE_OFFSET, False
         return 0, False
+
+
+# The exact cycle of the defer check. The rings count cycles from zero in the cycle
+# after the third core_clk edge that follows the release of core_rst_n. A header
+# accepted at edge t (hdr_valid and hdr_ready sampled high at t) is counted in the
+# epoch of the cycle after edge t + 2 and in the occupancy from edge t + 3. The check
+# of a refresh first sampled high at edge E takes the age bound of the cycle after E,
+# and the occupancy and limits of the cycle after E + 1.
+
+def ring_count(edge, release_edge):
+    """Cycle counter of the rings in the cycle after an edge."""
+    return (edge - release_edge - 3) % (ClassAges.EPOCHS * ClassAges.EPOCH_CYCLES)
+
+
+def arrival_count(accept_edge, release_edge):
+    """Counter value with which a header accepted at this edge enters its ring."""
+    return ring_count(accept_edge + 2, release_edge)
+
+
+def age_bound_at(arrivals, check_edge, release_edge):
+    """Age bound of one class at the check of edge E, from the accept edges of its
+    entries still in the ring; 0 when it has none."""
+    if not arrivals:
+        return 0
+    count = ring_count(check_edge, release_edge)
+    epoch = count // ClassAges.EPOCH_CYCLES
+    oldest = min(arrivals)
+    oldest_epoch = arrival_count(oldest, release_edge) // ClassAges.EPOCH_CYCLES
+    distance = (epoch - oldest_epoch) % ClassAges.EPOCHS
+    return ClassAges.EPOCH_CYCLES * distance + count % ClassAges.EPOCH_CYCLES + AGE_OFFSET
 
 
 def release_bound(age, occupancy):

@@ -239,6 +239,35 @@ def test_class_age_bound_tracks_true_age():
         registered = [ages.bound(c, cycle) for c in range(3)]
 
 
+def test_defer_check_boundary_example():
+    # Core reset released after edge 100, so the rings count 0 after edge 103. A read
+    # accepted at edge 130 enters with count 29 (epoch 0). The refresh first sampled at
+    # edge 330 finds count 227 (epoch 3, phase 35): A = 3 * 64 + 35 + 6 = 233.
+    assert m.ring_count(103, 100) == 0
+    assert m.arrival_count(130, 100) == 29
+    age = m.age_bound_at([130, 150], 330, 100)
+    assert age == 233
+    assert m.release_bound(age, 80) == 727
+    assert m.defer_check([727, 1023, 1023], [age, 0, 0], [False] * 3, 80) == (True, [])
+    assert m.defer_check([726, 1023, 1023], [age, 0, 0], [False] * 3, 80) == (False, [m.READ])
+    assert m.age_bound_at([], 330, 100) == 0
+
+
+def test_prefetch_reads_skip_the_port_edges_of_beats():
+    # Beats captured at 224 to 236 of one lane, the last one setting the flag. With a
+    # capture latency of 9 the flag's word is written at edge 245, and with the
+    # scheduler's clock stopped the first read follows at 252. A beat captured at 250
+    # takes the port at edges 257 and 259.
+    reads = m.prefetch_reads(236, [224, 228, 232, 236, 250], 9, 7)
+    assert reads[:8] == [252, 253, 254, 255, 256, 258, 260, 261]
+    assert len(reads) == m.DATA_BITS
+    assert not m.prefetch_sees(250, reads[5], 9)
+    assert m.prefetch_sees(250, reads[6], 9)
+    assert len(m.prefetch_schedules(236, [236])) == 4
+    assert {(latency, first) for latency, first, _ in m.prefetch_schedules(236, [236])} == {
+        (9, 6), (9, 7), (10, 6), (10, 7)}
+
+
 def test_class_age_saturates_after_eight_epochs():
     ages = m.ClassAges()
     ages.enter(m.WRITE, 10)
@@ -300,29 +329,55 @@ def test_checker_fails_on_bench_verdict(tmp_path, capsys):
 
 def test_checker_retrain_codes_decided(capsys):
     _, output = run_checker(capsys, CASES / "retrain_good.trace")
-    assert "update codes 80 decided, 0 within the free order, 0 undecidable" in output
+    assert "update codes 80 decided (1 retrains with known prefetch reads), 0 within the free order, 0 undecidable" in output
     assert "1 retrains and 1 deferrals" in output
 
 
-def free_order_trace(tmp_path, code):
-    # A read beat of bit 5 (+64) arrives ten cycles before the refresh, so the prefetch may
-    # or may not include it. Bit 5 is update beat 10, sent at cycle 427.
+def beat_trace(tmp_path, beat, update, code):
     text = (CASES / "retrain_good.trace").read_text()
-    text = text.replace("TRACE 400 REF 01", "TRACE 390 MON 0 0540\nTRACE 400 REF 01")
-    text = text.replace("TRACE 427 UPD 0 0580", f"TRACE 427 UPD 0 05{code:02x}")
-    path = tmp_path / "free_order.trace"
+    anchor = "TRACE 380 HDR" if int(beat.split()[1]) < 380 else "TRACE 400 REF"
+    text = text.replace(anchor, f"{beat}\n{anchor}")
+    cycle, lane, value = update
+    text = text.replace(f"TRACE {cycle} UPD {lane} {value:04x}", f"TRACE {cycle} UPD {lane} {value & 0xFF00 | code:04x}")
+    path = tmp_path / "beat.trace"
     path.write_text(text)
     return path
 
 
 @pytest.mark.parametrize("code, status", [(128, 0), (129, 0), (130, 1)])
 def test_checker_free_order_beat(tmp_path, capsys, code, status):
-    result, output = run_checker(capsys, free_order_trace(tmp_path, code))
+    # The flag is set by the beat captured at 228. A read beat of bit 4 (+64) captured at
+    # 240 is written at edge 249 or 250, and the prefetch reads bit 4 at 248 to 250, so
+    # two of the four schedules see it. Bit 4's read code is update beat 8, at cycle 423.
+    path = beat_trace(tmp_path, "TRACE 240 MON 0 0440", (423, 0, 0x0480), code)
+    result, output = run_checker(capsys, path)
     assert result == status, output
     if status == 0:
-        assert "79 decided, 1 within the free order" in output
+        assert "79 decided (1 retrains with known prefetch reads), 1 within the free order" in output
     else:
-        assert "read code of bit 5 is 130, model expects 128 or 129" in output
+        assert "read code of bit 4 is 130, model expects 128 or 129" in output
+
+
+@pytest.mark.parametrize("code, status", [(128, 0), (129, 1)])
+def test_checker_beat_after_prefetch_not_seen(tmp_path, capsys, code, status):
+    # A read beat of bit 5 (+64) ten cycles before the refresh comes long after the
+    # prefetch, so the code is the one without it
+    path = beat_trace(tmp_path, "TRACE 390 MON 0 0540", (427, 0, 0x0580), code)
+    result, output = run_checker(capsys, path)
+    assert result == status, output
+    if status:
+        assert "read code of bit 5 is 129, model expects 128" in output
+
+
+@pytest.mark.parametrize("code, status", [(129, 0), (128, 1)])
+def test_checker_beat_before_read_seen(tmp_path, capsys, code, status):
+    # A read beat of bit 20 (+64) captured at 236 is written by edge 246, before the
+    # prefetch reads bit 20 at edge 263 at the earliest
+    path = beat_trace(tmp_path, "TRACE 236 MON 0 1440", (487, 0, 0x1480), code)
+    result, output = run_checker(capsys, path)
+    assert result == status, output
+    if status:
+        assert "read code of bit 20 is 128, model expects 129" in output
 
 
 def second_retrain_trace(tmp_path, read_code):

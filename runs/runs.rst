@@ -139,3 +139,13 @@ record beside this file.
      -
      -
      - ``r13_handoff``
+   * - r08, bench, resets and mutants
+     - 6bb0b16
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r08_bench_resets``

@@ -22,6 +22,16 @@ module mrc_tb;
   localparam int SET_INTERVAL = 3;
   localparam int SET_THRESHOLD = 4;
 
+  // Prefetch timing in core edges: a beat is written to its trim word 9 or 10 edges
+  // after the mon_clk edge that captures it, and the first prefetch read follows the
+  // write that sets the drift flag by 6 or 7 edges
+  localparam int FOLD_WRITE_MIN = 9;
+  localparam int FIRST_READ_MIN = 6;
+
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_RETRAIN = 1;
+  localparam int OUTCOME_DEFER = 2;
+
   typedef struct {
     logic [63:0] data;
     longint      t_acc;
@@ -44,6 +54,7 @@ module mrc_tb;
     bit     must_pass;
     bit     must_defer;
     int     outcome;
+    int     expected;
     string  reason;
   } rise_t;
 
@@ -215,6 +226,7 @@ module mrc_tb;
   longint     ref_start [8];
   longint     ref_prev [8];
   longint     ref_period [8];
+  longint     ref_force_until;
   logic [7:0] ref_sampled;
 
   // Monitor lanes
@@ -229,6 +241,7 @@ module mrc_tb;
   longint      overrun_end [4];
   overrun_t    overrun_log [4][$];
   int          mon_edges_since_release [4];
+  bit          mon_release_close [4];
   longint      mon_assert_time [4][$];
 
   // Scoreboard
@@ -252,6 +265,8 @@ module mrc_tb;
   longint      hold_from [8];
   longint      hold_to [8];
   longint      recent_seen [8][$];
+  longint      recent_acc [8][$];
+  int          hold_spare [8];
   int          full_run [8];
 
   // Trim model
@@ -264,7 +279,21 @@ module mrc_tb;
   longint        flag_time [8];
   longint        maybe_time [8];
   longint        last_commit [8];
-  longint        code_window_end [8];
+  bit            prefetch_exact [8];
+  discard_t      fold_pins [4][$];
+  int            exact_retrains;
+  bit            drift_checks;
+  longint        seen_log [8][$];
+  int            held_age_max [3];
+  longint        drift_last_code;
+  longint        drift_hold_end;
+  int            words_exact;
+  int            words_free_order;
+  int            beats_before_read;
+  int            beats_after_read;
+  int            boundary_checks;
+  int            mon_sweeps;
+  int            core_sweeps;
   setting_t      settings [8][$];
   beat_t         lane_q [4][$];
   discard_t      disc_ev [4][$];
@@ -466,6 +495,15 @@ module mrc_tb;
     return d;
   endfunction
 
+  // A header of rank r in a class that its ring keeps in this pass
+  function automatic logic [63:0] drift_header(int r);
+    int cls;
+    do
+      cls = urange(0, 2);
+    while (cls == gen_skip[r]);
+    return make_header(r, cls, 1'b0);
+  endfunction
+
   function automatic logic [63:0] random_header();
     int total;
     int pick;
@@ -504,7 +542,7 @@ module mrc_tb;
       flag_time[r] = NEVER;
       maybe_time[r] = NEVER;
       last_commit[r] = cycle;
-      code_window_end[r] = -1;
+      prefetch_exact[r] = 1'b0;
     end
     for (int k = 0; k < 4; k++) begin
       lane_q[k].delete();
@@ -528,6 +566,8 @@ module mrc_tb;
       popped[r].delete();
       rises[r].delete();
       recent_seen[r].delete();
+      recent_acc[r].delete();
+      hold_spare[r] = 0;
       rank_last_seen[r] = -1000;
       done_pending[r] = 0;
       hold_from[r] = NEVER;
@@ -586,8 +626,12 @@ module mrc_tb;
   endfunction
 
   function automatic void mon_release_bookkeeping(int k);
+    real since_edge;
     if (trace_on)
       $display("TRACE %0d RST MON %0d 0", cycle, k);
+    since_edge = $realtime - mon_phase(k);
+    since_edge = since_edge - 2.5 * $floor(since_edge / 2.5);
+    mon_release_close[k] = since_edge < 0.002 || since_edge > 2.498;
   endfunction
 
   // ------------------------------------------------------------------
@@ -620,6 +664,8 @@ module mrc_tb;
 
     if (b.cls == BEAT_DISCARD)
       return;
+    while (fold_pins[k].size() > 0 && fold_pins[k][0].t < b.t - 2000)
+      void'(fold_pins[k].pop_front());
     uncertain = (b.cls == BEAT_UNCERTAIN);
     for (int i = 0; i < mon_assert_time[k].size(); i++)
       if (mon_assert_time[k][i] >= b.t && mon_assert_time[k][i] <= b.t + 16)
@@ -638,6 +684,8 @@ module mrc_tb;
           disc_ev[k].push_back('{b.t, 1'b1});
         end else begin
           disc_ev[k].push_back('{b.t, 1'b0});
+          if (bit_index <= 39)
+            fold_pins[k].push_back('{b.t, 1'b0});
           if (bit_index <= 39 && !(b.t >= rise + 20 && b.t <= last + 10)) begin
             wunknown[w] = 1'b1;
             set_maybe(r, b.t);
@@ -650,10 +698,12 @@ module mrc_tb;
     if (bit_index > 39)
       return;
     if (uncertain) begin
+      fold_pins[k].push_back('{b.t, 1'b0});
       wunknown[w] = 1'b1;
       set_maybe(r, b.t);
       return;
     end
+    fold_pins[k].push_back('{b.t, 1'b1});
 
     s = whist[w][$];
     s.t = b.t;
@@ -695,11 +745,34 @@ module mrc_tb;
     return due;
   endfunction
 
+  // Read edges of the 40 prefetch reads of one schedule. Every beat of the lane takes
+  // the port at its read and write edges, latency - 2 and latency edges after its
+  // capture, and the first read takes the first free edge from first_read edges after
+  // the write of the beat that set the flag.
+  function automatic void prefetch_schedule(int k, longint flag_pin, int latency, int first_read, output longint reads [40]);
+    longint next_read;
+    next_read = flag_pin + latency + first_read;
+    for (int b = 0; b < 40; b++) begin
+      bit taken;
+      do begin
+        taken = 1'b0;
+        foreach (fold_pins[k][i])
+          if (next_read == fold_pins[k][i].t + latency - 2 || next_read == fold_pins[k][i].t + latency)
+            taken = 1'b1;
+        if (taken)
+          next_read++;
+      end while (taken);
+      reads[b] = next_read;
+      next_read++;
+    end
+  endfunction
+
   function automatic void process_stream(stream_t s);
-    int     r;
-    bit     by_interval;
-    longint t_low;
-    longint t_high;
+    int          r;
+    bit          by_interval;
+    bit          exact;
+    longint      t_low;
+    longint      t_high;
     word_state_t committed;
 
     r = s.rank;
@@ -707,46 +780,114 @@ module mrc_tb;
     if (!(flag_set[r] && flag_time[r] < s.rise) && !flag_maybe[r] && !by_interval)
       fail($sformatf("rank %0d was retrained at cycle %0d although neither drifted nor due by interval", r, s.rise));
 
-    // The prefetch follows the first fold that can have set the drift flag
-    t_low = NEVER;
-    if (flag_set[r])
-      t_low = flag_time[r];
-    if (flag_maybe[r] && maybe_time[r] < t_low)
-      t_low = maybe_time[r];
-    if (by_interval || t_low == NEVER)
-      t_low = (last_commit[r] < t_low) ? last_commit[r] : t_low;
-    t_high = (code_window_end[r] >= 0) ? code_window_end[r] : s.rise;
-    t_high = max_l(t_high, t_low);
-    code_window_end[r] = -1;
+    // A run that keeps a sequencer free and no other rank due sets prefetch_exact, so
+    // the read edge of every word follows from the beat that set the flag, up to the
+    // capture latency of the lane (9 or 10 edges, one value for all its beats) and the
+    // first read (6 or 7 edges after the flag's write). One of these four schedules
+    // must explain every code of the retrain.
+    exact = prefetch_exact[r] && flag_set[r] && !flag_maybe[r] && flag_time[r] < s.rise && !by_interval;
+    foreach (fold_pins[r >> 1][i])
+      if (!fold_pins[r >> 1][i].sure && fold_pins[r >> 1][i].t >= flag_time[r] - 20 && fold_pins[r >> 1][i].t <= flag_time[r] + 300)
+        exact = 1'b0;
+    if (prefetch_exact[r] && !exact)
+      fail($sformatf("retrain of rank %0d (refresh at %0d) was meant to follow one known fold, but the flag or a beat near the prefetch is uncertain",
+                     r, s.rise));
+    prefetch_exact[r] = 1'b0;
 
-    for (int b = 0; b < 40; b++) begin
-      int w;
-      int i0;
-      bit matched;
-      int want_read;
-      int want_write;
-      w = r * 40 + b;
-      if (wunknown[w])
-        continue;
-      i0 = 0;
-      for (int i = 0; i < whist[w].size(); i++)
-        if (whist[w][i].t <= t_low)
-          i0 = i;
-      matched = 1'b0;
-      want_read = 0;
-      want_write = 0;
-      for (int i = i0; i < whist[w].size(); i++) begin
-        if (i > i0 && whist[w][i].t > t_high)
-          break;
-        want_read = new_code(whist[w][i].rc, whist[w][i].ra);
-        want_write = new_code(whist[w][i].wc, whist[w][i].wa);
-        if (want_read == int'(s.codes[2 * b]) && want_write == int'(s.codes[2 * b + 1]))
-          matched = 1'b1;
+    if (exact) begin
+      int     mismatches [4];
+      int     best;
+      longint reads [4][40];
+      for (int option = 0; option < 4; option++) begin
+        prefetch_schedule(r >> 1, flag_time[r], FOLD_WRITE_MIN + option / 2, FIRST_READ_MIN + option % 2, reads[option]);
+        mismatches[option] = 0;
       end
-      codes_checked++;
-      if (!matched)
-        fail($sformatf("retrain of rank %0d (refresh at %0d): bit %0d codes read %0d write %0d, expected read %0d write %0d",
-                       r, s.rise, b, s.codes[2 * b], s.codes[2 * b + 1], want_read, want_write));
+      for (int b = 0; b < 40; b++) begin
+        int w;
+        int codes [4][2];
+        bit same;
+        w = r * 40 + b;
+        for (int option = 0; option < 4; option++) begin
+          int latency;
+          int i_seen;
+          latency = FOLD_WRITE_MIN + option / 2;
+          i_seen = 0;
+          for (int i = 1; i < whist[w].size(); i++) begin
+            if (whist[w][i].t + latency < reads[option][b])
+              i_seen = i;
+            if (option == 0 && whist[w][i].t > flag_time[r] && whist[w][i].t < flag_time[r] + 100) begin
+              if (whist[w][i].t + latency < reads[option][b])
+                beats_before_read++;
+              else
+                beats_after_read++;
+            end
+          end
+          codes[option][0] = new_code(whist[w][i_seen].rc, whist[w][i_seen].ra);
+          codes[option][1] = new_code(whist[w][i_seen].wc, whist[w][i_seen].wa);
+          if (codes[option][0] != int'(s.codes[2 * b]) || codes[option][1] != int'(s.codes[2 * b + 1]))
+            mismatches[option]++;
+        end
+        same = 1'b1;
+        for (int option = 1; option < 4; option++)
+          if (codes[option][0] != codes[0][0] || codes[option][1] != codes[0][1])
+            same = 1'b0;
+        if (same)
+          words_exact++;
+        else
+          words_free_order++;
+        codes_checked++;
+      end
+      best = 0;
+      for (int option = 1; option < 4; option++)
+        if (mismatches[option] < mismatches[best])
+          best = option;
+      if (mismatches[best] > 0)
+        fail($sformatf("retrain of rank %0d (refresh at %0d): %0d words differ from the prefetch with capture latency %0d and first read %0d edges after the flag, and no other schedule fits better",
+                       r, s.rise, mismatches[best], FOLD_WRITE_MIN + best / 2, FIRST_READ_MIN + best % 2));
+      exact_retrains++;
+    end else begin
+      t_low = NEVER;
+      if (flag_set[r])
+        t_low = flag_time[r];
+      if (flag_maybe[r] && maybe_time[r] < t_low)
+        t_low = maybe_time[r];
+      if (by_interval || t_low == NEVER)
+        t_low = (last_commit[r] < t_low) ? last_commit[r] : t_low;
+      t_high = max_l(s.rise, t_low);
+
+      // Any state from the first fold that can have set the flag to the refresh
+      for (int b = 0; b < 40; b++) begin
+        int w;
+        int i_low;
+        int i_high;
+        bit matched;
+        int want_read;
+        int want_write;
+        w = r * 40 + b;
+        if (wunknown[w])
+          continue;
+        i_low = 0;
+        i_high = 0;
+        for (int i = 1; i < whist[w].size(); i++) begin
+          if (whist[w][i].t <= t_low)
+            i_low = i;
+          if (whist[w][i].t <= t_high)
+            i_high = i;
+        end
+        matched = 1'b0;
+        want_read = 0;
+        want_write = 0;
+        for (int i = i_low; i <= i_high; i++) begin
+          want_read = new_code(whist[w][i].rc, whist[w][i].ra);
+          want_write = new_code(whist[w][i].wc, whist[w][i].wa);
+          if (want_read == int'(s.codes[2 * b]) && want_write == int'(s.codes[2 * b + 1]))
+            matched = 1'b1;
+        end
+        codes_checked++;
+        if (!matched)
+          fail($sformatf("retrain of rank %0d (refresh at %0d): bit %0d codes read %0d write %0d, expected read %0d write %0d",
+                         r, s.rise, b, s.codes[2 * b], s.codes[2 * b + 1], want_read, want_write));
+      end
     end
 
     // Commit: new codes with cleared filters
@@ -922,9 +1063,11 @@ module mrc_tb;
       if (rises[r].size() == 0 || rises[r][$].outcome != 0) begin
         fail($sformatf("deferral notice for rank %0d without a refresh start that it answers", r));
       end else begin
-        rises[r][$].outcome = 2;
+        rises[r][$].outcome = OUTCOME_DEFER;
         deferral_count[r]++;
         created = rises[r][$].edge_seen;
+        if (rises[r][$].expected == OUTCOME_RETRAIN)
+          fail($sformatf("rank %0d deferred at the refresh of cycle %0d, but its defer check passes with no cycle to spare", r, created));
         if (rises[r][$].judged && rises[r][$].must_pass)
           fail($sformatf("rank %0d deferred at the refresh of cycle %0d although every class passes", r, created));
         if (cycle < created + 3)
@@ -1003,11 +1146,26 @@ module mrc_tb;
     lat_rec.push_back(rec);
     rank_last_seen[r] = cycle;
 
-    if (cycle >= hold_from[r] && cycle <= hold_to[r])
+    if (cycle >= hold_from[r] && cycle <= hold_to[r] && !hold_exempt(r, rec.t_acc))
       fail($sformatf("port %0d offered a header of rank %0d during its hold", k, r));
     recent_seen[r].push_back(cycle);
-    while (recent_seen[r].size() > 0 && recent_seen[r][0] < cycle - 40)
+    recent_acc[r].push_back(rec.t_acc);
+    if (drift_checks)
+      seen_log[r].push_back(cycle);
+    while (recent_seen[r].size() > 0 && recent_seen[r][0] < cycle - 40) begin
       void'(recent_seen[r].pop_front());
+      void'(recent_acc[r].pop_front());
+    end
+  endfunction
+
+  // The pin and skid registers keep the two headers that left the ring before the
+  // hold began, and a port stalled beyond the controllers' rule offers them during
+  // the hold
+  function automatic bit hold_exempt(int r, longint t_acc);
+    if (hold_spare[r] == 0 || t_acc > hold_from[r] - 7 || last_rule_break[r >> 1] < hold_from[r] - 8)
+      return 1'b0;
+    hold_spare[r]--;
+    return 1'b1;
   endfunction
 
   function automatic void header_taken(int k, logic [63:0] d);
@@ -1031,6 +1189,11 @@ module mrc_tb;
       limit = setting_max(q.cls, q.t_acc - 8, cycle);
       if (latency > limit)
         fail($sformatf("request %016h of class %0d released after %0d cycles, over its limit of %0d", d, q.cls, latency, limit));
+      // A held request was in the block during a hold of its rank
+      foreach (retr[r][j])
+        if (!retr[r][j].abandoned && q.t_acc <= retr[r][j].rise + 166 && cycle >= retr[r][j].rise + 3
+            && latency > held_age_max[q.cls])
+          held_age_max[q.cls] = int'(latency);
     end
   endfunction
 
@@ -1198,7 +1361,8 @@ module mrc_tb;
         x.judged = 1'b0;
         x.must_pass = 1'b0;
         x.must_defer = 1'b0;
-        x.outcome = 0;
+        x.outcome = OUTCOME_NONE;
+        x.expected = OUTCOME_NONE;
         x.reason = "";
         rises[r].push_back(x);
         if (rises[r].size() > 4)
@@ -1308,7 +1472,7 @@ module mrc_tb;
         ref_prev[r] = ref_start[r];
         ref_start[r] += ref_period[r];
       end
-      ref_active[r] = (cycle >= ref_start[r] && cycle < ref_start[r] + REF_LEN);
+      ref_active[r] = (cycle >= ref_start[r] && cycle < ref_start[r] + REF_LEN) || cycle < ref_force_until;
     end
   endfunction
 
@@ -1420,7 +1584,11 @@ module mrc_tb;
         b.cls = BEAT_DISCARD;
       else if (mon_rst_n[k] !== 1'b1)
         b.cls = BEAT_DISCARD;
-      else if (cycle <= core_rel_edge + 152 || mon_edges_since_release[k] <= 4 || cycle <= overrun_end[k] + 60)
+      // The lane takes beats from the fifth mon_clk edge after its reset is released.
+      // A release at the time of an edge may count that edge or not.
+      else if (mon_edges_since_release[k] <= 3 || (mon_edges_since_release[k] == 4 && !mon_release_close[k]))
+        b.cls = BEAT_DISCARD;
+      else if (cycle <= core_rel_edge + 152 || (mon_edges_since_release[k] <= 5 && mon_release_close[k]) || cycle <= overrun_end[k] + 60)
         b.cls = BEAT_UNCERTAIN;
       else
         b.cls = BEAT_NORMAL;
@@ -1450,7 +1618,9 @@ module mrc_tb;
         fail($sformatf("first update beat of rank %0d %0d cycles after its refresh start", r, cycle - e));
       if (rises[r][$].outcome != 0)
         fail($sformatf("second outcome for the refresh of rank %0d at cycle %0d", r, e));
-      rises[r][$].outcome = 1;
+      rises[r][$].outcome = OUTCOME_RETRAIN;
+      if (rises[r][$].expected == OUTCOME_DEFER)
+        fail($sformatf("rank %0d was retrained at the refresh of cycle %0d, but its defer check fails by one cycle", r, e));
       if (rises[r][$].judged && rises[r][$].must_defer)
         fail($sformatf("rank %0d was retrained at the refresh of cycle %0d although it had to defer (%s)", r, e, rises[r][$].reason));
     end
@@ -1465,8 +1635,9 @@ module mrc_tb;
     retr[r].push_back(x);
     hold_from[r] = e + 6;
     hold_to[r] = e + 164;
+    hold_spare[r] = 2;
     for (int i = 0; i < recent_seen[r].size(); i++)
-      if (recent_seen[r][i] >= e + 6)
+      if (recent_seen[r][i] >= e + 6 && !hold_exempt(r, recent_acc[r][i]))
         fail($sformatf("port %0d offered a header of rank %0d at cycle %0d, during its hold", k, r, recent_seen[r][i]));
   endfunction
 
@@ -1658,6 +1829,31 @@ module mrc_tb;
       $display("FIGURE workload_window_start_ns %0.3f", win_lo_ns);
       $display("FIGURE workload_window_end_ns %0.3f", win_hi_ns);
     end
+    if (test_name == "drift") begin
+      string names [3] = '{"read", "write", "maintenance"};
+      for (int c = 0; c < 3; c++) begin
+        $display("FIGURE drift_held_%s_age_max_cycles %0d", names[c], held_age_max[c]);
+        $display("FIGURE drift_held_%s_limit_cycles %0d", names[c], setting_at(c, cycle));
+      end
+      $display("FIGURE drift_hold_end_max_cycles %0d", drift_hold_end);
+      $display("FIGURE drift_last_code_max_cycles %0d", drift_last_code);
+      $display("FIGURE drift_prefetch_words_exact %0d", words_exact);
+      $display("FIGURE drift_prefetch_words_free_order %0d", words_free_order);
+      $display("FIGURE drift_prefetch_beats_before_read %0d", beats_before_read);
+      $display("FIGURE drift_prefetch_beats_after_read %0d", beats_after_read);
+    end
+    if (test_name == "reset_mon") begin
+      if (mon_sweeps != 4 * gap_points.size() || gap_points.size() != 12)
+        fail($sformatf("%0d lane resets swept over %0d gaps between clock edges, 48 over 12 expected", mon_sweeps, gap_points.size()));
+      $display("FIGURE reset_mon_phase_points %0d", mon_sweeps);
+    end
+    if (test_name == "reset_all") begin
+      if (core_sweeps != 2 * gap_points.size() || gap_points.size() != 12)
+        fail($sformatf("%0d core resets swept over %0d gaps between clock edges, 24 over 12 expected", core_sweeps, gap_points.size()));
+      $display("FIGURE reset_all_phase_points %0d", core_sweeps);
+    end
+    if (test_name == "ages")
+      $display("FIGURE ages_boundary_checks %0d", boundary_checks);
     if (test_name == "idle") begin
       $display("FIGURE idle_window_start_ns %0.3f", win_lo_ns);
       $display("FIGURE idle_window_end_ns %0.3f", win_hi_ns);
@@ -1805,6 +2001,7 @@ module mrc_tb;
   task automatic retrain_alone(int r, string why);
     longint t0;
     t0 = cycle;
+    prefetch_exact[r] = 1'b1;
     drift_word(r);
     wait_lane_idle(r >> 1);
     tick(160);
@@ -1836,6 +2033,68 @@ module mrc_tb;
     #0.15;
     mon_rst_n[k] = 1'b1;
     mon_release_bookkeeping(k);
+    @(posedge core_clk);
+    #0.2;
+  endtask
+
+  // Edges of core_clk and of every mon_clk repeat every 5 ns, so resets released in
+  // each gap between two successive edges meet every relative phase of the lanes'
+  // FIFO writes and reads. These are the midpoints of the gaps, in ns after a
+  // multiple of 5 ns.
+  real gap_points [$];
+
+  function automatic void find_gap_points();
+    real edges [$];
+    gap_points.delete();
+    for (int j = 0; j < 4; j++)
+      edges.push_back(core_period / 2.0 + core_period * j);
+    for (int k = 0; k < 4; k++)
+      for (int j = 0; j < 2; j++)
+        edges.push_back(mon_phase(k) + 2.5 * j);
+    edges.sort();
+    foreach (edges[i]) begin
+      real next_edge;
+      real middle;
+      next_edge = (i + 1 < edges.size()) ? edges[i + 1] : edges[0] + 5.0;
+      middle = (edges[i] + next_edge) / 2.0;
+      if (next_edge - edges[i] > 0.004)
+        gap_points.push_back((middle >= 5.0) ? middle - 5.0 : middle);
+    end
+  endfunction
+
+  task automatic wait_phase(real point);
+    real now;
+    real target;
+    now = $realtime;
+    target = 5.0 * $floor(now / 5.0) + point;
+    if (target < now + 0.5)
+      target += 5.0;
+    #(target - now);
+  endtask
+
+  // Beats at the first eight mon_clk edges after a monitor reset of minimum length,
+  // one in every second edge from the first or the second. Each goes to its own write
+  // filter of rank 2k + 1: those of edges 1 to 4 must be discarded, the others folded.
+  task automatic first_beats_after_mon_reset(int k, int parity);
+    @(posedge mon_clk[k]);
+    #0.15;
+    mon_rst_n[k] = 1'b0;
+    mon_assert_bookkeeping(k);
+    repeat (8)
+      @(posedge mon_clk[k]);
+    for (int n = 1; n <= 9; n++) begin
+      #0.12;
+      mon_valid[k] = (n <= 8 && n % 2 == parity);
+      mon_data[k] = {1'b1, 1'b1, 6'(30 + n), 8'd100};
+      if (n == 1) begin
+        #0.03;
+        mon_rst_n[k] = 1'b1;
+        mon_release_bookkeeping(k);
+      end
+      @(posedge mon_clk[k]);
+    end
+    #0.12;
+    mon_valid[k] = 1'b0;
     @(posedge core_clk);
     #0.2;
   endtask
@@ -1896,16 +2155,21 @@ module mrc_tb;
                        r, r ^ 1, retrain_count[r ^ 1]));
   endtask
 
-  // Every rank retrained twice inside its refresh, limits near the minimum
+  // Drift injection: every rank retrained four times inside its refresh, limits near
+  // the minimum, each release port ready in every second cycle only, which is the
+  // slowest rate that the controllers may take. Held requests must stay within their
+  // class limits, and each retrain must hold its ring and send its last code inside
+  // the refresh.
   task automatic test_drift();
-    int order [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
+    int     order [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
+    longint starts [$];
+    int     ranks [$];
     set_limits(700, 730, 760);
     gen_mix = '{40, 40, 20};
-    for (int k = 0; k < 4; k++) begin
-      ready_mode[k] = READY_RULE;
-      ready_low_pct[k] = 40;
-    end
+    for (int k = 0; k < 4; k++)
+      ready_mode[k] = READY_ALTERNATE;
     lanes_background(50, 3);
+    drift_checks = 1'b1;
     tick(200);
 
     // The first pass runs with empty rings, long after reset, so every class of
@@ -1925,21 +2189,39 @@ module mrc_tb;
         k = r >> 1;
         rand_rank_on[r] = 1'b0;
         tick(4);
-        drift_burst(r, 8);
-        wait_lane_idle(k);
-        tick(280);
 
-        // Beats during the wait are folded, then replaced by the commit
-        code_window_end[r] = cycle;
+        // The closing beat of the burst sets the flag, and the spare beats behind it
+        // are folded while the prefetch reads the words, each before or after the read
+        // of its own word
+        prefetch_exact[r] = 1'b1;
+        drift_burst(r, 8);
+        spare_beats(r, 12, 100);
+        wait_lane_idle(k);
+        tick(220);
+
+        // Beats after the prefetch are folded, then replaced by the commit
         spare_beats(r, 12, 100);
         wait_lane_idle(k);
         tick(20);
-        s = cycle + 10;
+        s = cycle + 30;
         ref_pulse(r, s);
+        starts.push_back(s);
+        ranks.push_back(r);
 
-        // Beats during the hold are discarded and counted
-        wait_until(s + 30);
-        spare_beats(r, 16, 100);
+        // Headers of the rank up to the check and one per cycle through the hold, then
+        // headers of the other rank, so that the port alternates while the held ring
+        // drains. Beats during the hold are discarded and counted.
+        while (cycle < s + 300) begin
+          if (pass > 0 && cycle >= s - 24 && cycle < s && cycle % 2 == 0)
+            header_queue.push_back(drift_header(r));
+          if (cycle >= s + 4 && cycle < s + 150)
+            header_queue.push_back(drift_header(r));
+          if (cycle >= s + 100 && cycle % 3 == 0)
+            header_queue.push_back(drift_header(r ^ 1));
+          if (cycle == s + 30)
+            spare_beats(r, 16, 100);
+          tick();
+        end
       end
     tick(700);
     for (int r = 0; r < 8; r++)
@@ -1948,6 +2230,43 @@ module mrc_tb;
     for (int r = 0; r < 8; r++)
       if (retrain_count[r] != 4)
         fail($sformatf("rank %0d retrained %0d times, expected once per pass (4)", r, retrain_count[r]));
+    if (exact_retrains != 32)
+      fail($sformatf("%0d of 32 retrains had their prefetch read edges known", exact_retrains));
+
+    // Hold and stream inside each refresh. The ring offers headers until the check,
+    // none for the hold, and offers again well before the refresh ends.
+    foreach (starts[i]) begin
+      longint e;
+      longint last_before;
+      longint first_after;
+      longint stream_end;
+      int     r;
+      r = ranks[i];
+      e = starts[i] + 1;
+      last_before = -1;
+      first_after = NEVER;
+      foreach (seen_log[r][j]) begin
+        if (seen_log[r][j] <= e + 5)
+          last_before = seen_log[r][j];
+        else if (first_after == NEVER)
+          first_after = seen_log[r][j];
+      end
+      stream_end = -1;
+      foreach (retr[r][j])
+        if (retr[r][j].rise == e)
+          stream_end = retr[r][j].last;
+      if (stream_end < 0)
+        fail($sformatf("rank %0d: no retrain at the refresh of cycle %0d", r, e));
+      else if (stream_end - e > drift_last_code)
+        drift_last_code = stream_end - e;
+      if (i >= 8 && last_before < e + 1)
+        fail($sformatf("rank %0d: last header before the hold offered at %0d, before the refresh registered at %0d", r, last_before, e));
+      if (first_after < e + 165 || first_after >= e + REF_LEN)
+        fail($sformatf("rank %0d: first header after the hold offered %0d cycles after the refresh registered (165 to %0d expected)",
+                       r, first_after - e, REF_LEN - 1));
+      else if (first_after - e > drift_hold_end)
+        drift_hold_end = first_after - e;
+    end
   endtask
 
   // Configuration packets mid-traffic
@@ -2279,7 +2598,6 @@ module mrc_tb;
         // Next arrival at phase 24 of an epoch that still has a class to do. The
         // epoch counters start three edges after the core reset is released, and a
         // header accepted at edge t enters its ring with the count of edge t + 2.
-        // Only the stimulus rests on this; a wrong guess moves the arrival epoch.
         t_arrive = cycle + 12;
         t_arrive += (24 - (t_arrive - core_rel_edge - 1) % 64 + 64) % 64;
         cls = -1;
@@ -2376,12 +2694,182 @@ module mrc_tb;
       end
   endtask
 
-  // Deferral turns, class ages and saturation at the lowest legal limits
+  // Deferral turns, class ages and saturation at the lowest legal limits, then defer
+  // checks at their one-cycle boundary
   task automatic test_ages();
     set_limits(700, 700, 700);
     defer_turn();
     age_sweep();
     overflow_sweep();
+    drain(3000);
+    boundary_sweep();
+  endtask
+
+  // Defer checks at their one-cycle boundary. The rings count every cycle from the
+  // third edge after the core reset is released, a header accepted at edge t is
+  // counted in the epoch of the count after edge t + 2, and the check registered at
+  // edge E takes the age bound of the cycle after E and the occupancy after E + 1.
+  localparam int KEY_PHASE = 20;
+
+  function automatic int ring_count(longint at);
+    return int'((at - core_rel_edge - 3) % 512);
+  endfunction
+
+  function automatic int age_bound_at(longint key_accept, longint check);
+    int distance;
+    distance = (ring_count(check) / 64 - ring_count(key_accept + 2) / 64 + 8) % 8;
+    return 64 * distance + ring_count(check) % 64 + 6;
+  endfunction
+
+  // One round on a pair of rings of different ports. Each port is stalled with a
+  // header of the other rank in its pin register. A lead header of class c leaves
+  // its ring for the skid register in the cycle in which the key header of class c
+  // arrives, in the same epoch, so an arrival and a departure of one class meet.
+  // Fillers of another class follow, and the class limit is set so that the key
+  // header alone decides: equal to its release bound, the check passes, one below,
+  // it defers.
+  task automatic boundary_round(int ranks [2], int cls, bit over, longint t_key);
+    int          filler_cls;
+    int          age;
+    int          entries;
+    int          limit;
+    int          limits [3];
+    longint      check;
+    longint      accepted [2][2];
+    logic [63:0] pair_headers [2][2];
+    filler_cls = (cls + 1) % 3;
+
+    for (int j = 0; j < 2; j++)
+      ready_mode[ranks[j] >> 1] = READY_LOW;
+    wait_until(t_key - 10);
+    for (int j = 0; j < 2; j++)
+      header_queue.push_back(make_header(ranks[j] ^ 1, filler_cls, 1'b0));
+    wait_until(t_key - 3);
+    for (int j = 0; j < 2; j++)
+      for (int n = 0; n < 2; n++) begin
+        pair_headers[j][n] = make_header(ranks[j], cls, 1'b0);
+        header_queue.push_back(pair_headers[j][n]);
+      end
+    tick(6);
+    for (int j = 0; j < 2; j++)
+      for (int n = 0; n < 2; n++)
+        accepted[j][n] = find_accept(ranks[j], pair_headers[j][n]);
+    if (accepted[0][1] != t_key || accepted[0][0] != t_key - 1 || accepted[1][0] != t_key + 1 || accepted[1][1] != t_key + 2)
+      fail($sformatf("boundary stimulus: lead and key headers accepted at %0d %0d %0d %0d, not at %0d to %0d",
+                     accepted[0][0], accepted[0][1], accepted[1][0], accepted[1][1], t_key - 1, t_key + 2));
+
+    // The check edge sets the key's age bound, three epochs on, even for a passing
+    // round and odd for a deferring one, so that every bit of the bound decides once
+    check = t_key + 2 + 3 * 64 - KEY_PHASE + 8;
+    while (age_bound_at(t_key, check) % 2 != int'(over))
+      check++;
+    age = age_bound_at(t_key, check);
+    if (age_bound_at(t_key + 2, check) != age)
+      fail("boundary stimulus: the two key headers fell into different epochs");
+    entries = (527 - age + 3) / 4;
+    limit = age + 166 + 4 * entries + 8 - int'(over);
+    for (int c = 0; c < 3; c++)
+      limits[c] = (c == cls) ? limit : 1023;
+    set_limits(limits[0], limits[1], limits[2]);
+    for (int n = 1; n < entries; n++)
+      for (int j = 0; j < 2; j++)
+        header_queue.push_back(make_header(ranks[j], filler_cls, 1'b0));
+    for (int j = 0; j < 2; j++)
+      ref_pulse(ranks[j], check - 1);
+    wait_until(check - 2);
+    if (header_queue.size() > 0 || cfg_queue.size() > 0 || offer_valid)
+      fail($sformatf("boundary stimulus: %0d fillers still queued two edges before the check", header_queue.size()));
+
+    // Expected outcome, then release the ports
+    wait_until(check);
+    for (int j = 0; j < 2; j++) begin
+      if (rises[ranks[j]].size() == 0 || rises[ranks[j]][$].edge_seen != check)
+        fail($sformatf("boundary stimulus: refresh of rank %0d not registered at %0d", ranks[j], check));
+      else
+        rises[ranks[j]][$].expected = over ? OUTCOME_DEFER : OUTCOME_RETRAIN;
+    end
+    tick(12);
+    for (int j = 0; j < 2; j++)
+      ready_mode[ranks[j] >> 1] = READY_HIGH;
+    for (int i = 0; i < 60 && (rises[ranks[0]][$].outcome == OUTCOME_NONE || rises[ranks[1]][$].outcome == OUTCOME_NONE); i++)
+      tick();
+    for (int j = 0; j < 2; j++)
+      if (rises[ranks[j]][$].outcome == OUTCOME_NONE)
+        fail($sformatf("rank %0d: neither retrain nor deferral at the refresh of cycle %0d", ranks[j], check));
+    boundary_checks += 2;
+    for (int i = 0; i < 600; i++) begin
+      bit busy;
+      tick();
+      busy = 1'b0;
+      for (int j = 0; j < 2; j++)
+        if (rq[ranks[j]].size() > 0 || rq[ranks[j] ^ 1].size() > 0 || done_pending[ranks[j]] > 0 || pin_busy[ranks[j] >> 1])
+          busy = 1'b1;
+      if (!busy)
+        break;
+    end
+  endtask
+
+  // The next edge after from at which an accepted header is counted at KEY_PHASE
+  function automatic longint next_key_edge(longint from);
+    longint t_key;
+    t_key = from;
+    while (ring_count(t_key + 2) % 64 != KEY_PHASE)
+      t_key++;
+    return t_key;
+  endfunction
+
+  task automatic boundary_sweep();
+    for (int pair = 0; pair < 4; pair++) begin
+      int  ranks [2];
+      bit  left [3][8];
+      int  todo;
+      ranks[0] = pair;
+      ranks[1] = pair + 4;
+      for (int c = 0; c < 3; c++)
+        for (int i = 0; i < 8; i++)
+          left[c][i] = 1'b1;
+      todo = 24;
+      for (int j = 0; j < 2; j++) begin
+        drift_word(ranks[j]);
+        wait_lane_idle(ranks[j] >> 1);
+      end
+
+      // Every class in every epoch, each round deferring by one cycle
+      while (todo > 0) begin
+        longint t_key;
+        int     cls;
+        int     epoch;
+        t_key = next_key_edge(cycle + 20);
+        cls = -1;
+        while (cls < 0) begin
+          epoch = ring_count(t_key + 2) / 64;
+          for (int c = 0; c < 3; c++)
+            if (cls < 0 && left[c][epoch])
+              cls = c;
+          if (cls < 0)
+            t_key += 64;
+        end
+        left[cls][epoch] = 1'b0;
+        todo--;
+        boundary_round(ranks, cls, 1'b1, t_key);
+      end
+
+      // Every class passing with no cycle to spare, which clears the drift flags
+      for (int cls = 0; cls < 3; cls++) begin
+        if (cls > 0) begin
+          tick(250);
+          for (int j = 0; j < 2; j++) begin
+            drift_word(ranks[j]);
+            wait_lane_idle(ranks[j] >> 1);
+          end
+        end
+        boundary_round(ranks, cls, 1'b0, next_key_edge(cycle + 20));
+      end
+      tick(250);
+    end
+    if (boundary_checks != 216)
+      fail($sformatf("%0d defer checks at the boundary, 216 expected", boundary_checks));
+    set_limits(1023, 1023, 1023);
     drain(3000);
   endtask
 
@@ -2528,6 +3016,11 @@ module mrc_tb;
       end
       header_queue.push_back(make_header(urange(0, 7), 0, 1'b0));
       core_reset(n == 4 ? 40 : 16);
+
+      // Every refresh bit rises in the first cycle after the release, while a header
+      // is offered and beats arrive; no rank is due, so no retrain may start
+      ref_active = 8'hff;
+      ref_force_until = cycle + 12;
       for (int k = 0; k < 4; k++)
         ready_mode[k] = READY_HIGH;
       t0 = cycle;
@@ -2562,6 +3055,11 @@ module mrc_tb;
         mon_reset(k, 8);
       tick(40);
     end
+    for (int k = 0; k < 4; k++)
+      for (int parity = 1; parity >= 0; parity--) begin
+        first_beats_after_mon_reset(k, parity);
+        tick(40);
+      end
     for (int r = 0; r < 8; r++)
       retrain_alone(r, "after the quiet monitor resets");
 
@@ -2586,6 +3084,23 @@ module mrc_tb;
         fail($sformatf("hdr_ready dropped around the reset of monitor lane %0d", k));
       tick(800);
     end
+
+    // Each lane reset alone at minimum length, asserted and released in every gap
+    // between clock edges, while beats cross at the full rate
+    find_gap_points();
+    foreach (gap_points[i])
+      for (int k = 0; k < 4; k++) begin
+        tick(urange(20, 40));
+        wait_phase(gap_points[i]);
+        mon_rst_n[k] = 1'b0;
+        mon_assert_bookkeeping(k);
+        #20.0;
+        mon_rst_n[k] = 1'b1;
+        mon_release_bookkeeping(k);
+        @(posedge core_clk);
+        #0.2;
+        mon_sweeps++;
+      end
     tick(3500);
     for (int k = 0; k < 4; k++)
       if (retrains_after(2 * k, t_reset[k]) + retrains_after(2 * k + 1, t_reset[k]) == 0)
@@ -2593,7 +3108,8 @@ module mrc_tb;
     drain(3000);
   endtask
 
-  // Resets together and alone at minimum length, release swept across clock phases
+  // Core reset alone and all resets together at minimum length, asserted and released
+  // in every gap between clock edges, while beats cross at the full rate
   task automatic test_reset_all();
     set_limits(760, 800, 880);
     gen_rate = 80;
@@ -2603,44 +3119,35 @@ module mrc_tb;
       ready_low_pct[k] = 30;
     end
     lanes_drifting(100);
-    ref_periodic(1200, 150, cycle + 200);
+    ref_periodic(600, 75, cycle + 200);
     tick(600);
-    for (int i = 0; i < 24; i++) begin
-      int  which;
-      int  lane;
-      real offset;
-      tick(urange(250, 650));
+    find_gap_points();
+    for (int i = 0; i < 2 * gap_points.size(); i++) begin
+      bit together;
+      together = i % 2;
+      tick(urange(450, 650));
       header_queue.push_back(make_header(urange(0, 7), 1, 1'b0));
-      which = i % 3;
-      lane = (i / 3) % 4;
-      offset = 0.1 * (i % 25);
-      #(offset);
+      wait_phase(gap_points[i / 2]);
 
       // 20 ns is 16 core cycles and 8 monitor cycles
-      if (which != 2) begin
-        core_rst_n = 1'b0;
-        core_assert_bookkeeping();
-      end
-      for (int k = 0; k < 4; k++)
-        if (which == 0 || (which == 2 && k == lane)) begin
+      core_rst_n = 1'b0;
+      core_assert_bookkeeping();
+      if (together)
+        for (int k = 0; k < 4; k++) begin
           mon_rst_n[k] = 1'b0;
           mon_assert_bookkeeping(k);
         end
       #20.0;
-      if (which != 2) begin
-        core_rst_n = 1'b1;
-        core_release_bookkeeping();
-      end
-      for (int step = 0; step < 4; step++) begin
-        #0.25;
-        for (int k = 0; k < 4; k++)
-          if ((which == 0 && (i + k) % 4 == step) || (which == 2 && k == lane && step == 0)) begin
-            mon_rst_n[k] = 1'b1;
-            mon_release_bookkeeping(k);
-          end
-      end
+      core_rst_n = 1'b1;
+      core_release_bookkeeping();
+      if (together)
+        for (int k = 0; k < 4; k++) begin
+          mon_rst_n[k] = 1'b1;
+          mon_release_bookkeeping(k);
+        end
       @(posedge core_clk);
       #0.2;
+      core_sweeps++;
     end
     tick(2500);
     drain(3000);
@@ -2719,7 +3226,21 @@ module mrc_tb;
     accepted_total = 0;
     codes_checked = 0;
     initial_checked = 0;
+    exact_retrains = 0;
+    words_exact = 0;
+    words_free_order = 0;
+    beats_before_read = 0;
+    beats_after_read = 0;
+    boundary_checks = 0;
+    mon_sweeps = 0;
+    core_sweeps = 0;
+    drift_checks = 1'b0;
+    drift_last_code = 0;
+    drift_hold_end = 0;
+    for (int c = 0; c < 3; c++)
+      held_age_max[c] = 0;
     core_resets = 0;
+    ref_force_until = -1;
     tag_counter = 0;
     gen_rate = 0;
     withdraw_pct = 0;
@@ -2759,6 +3280,7 @@ module mrc_tb;
       noise[k] = 0;
       lane_sent_last[k] = 1'b0;
       mon_edges_since_release[k] = 0;
+      mon_release_close[k] = 1'b0;
       last_ready_low[k] = -1000;
       last_rule_break[k] = -1000;
       prev_low_valid[k] = 1'b0;
@@ -2783,14 +3305,14 @@ module mrc_tb;
 
     case (test_name)
       "workload":     cycle_budget = 30000;
-      "drift":        cycle_budget = 26000;
+      "drift":        cycle_budget = 40000;
       "config":       cycle_budget = 40000;
       "backpressure": cycle_budget = 16000;
       "rotation":     cycle_budget = 26000;
       "contention":   cycle_budget = 10000;
-      "ages":         cycle_budget = 110000;
+      "ages":         cycle_budget = 150000;
       "reset_core":   cycle_budget = 26000;
-      "reset_mon":    cycle_budget = 16000;
+      "reset_mon":    cycle_budget = 24000;
       "reset_all":    cycle_budget = 20000;
       "idle":         cycle_budget = 16000;
       default: begin
