@@ -395,6 +395,27 @@ for {set round 0} {$round < 40} {incr round} {
 lassign [latest_register $core_register_pins] worst target
 puts [format "Clock tree: %d padding buffers taken off the latest path, latest register at %.1f ps" $removed $target]
 
+# The latest path, stage by stage
+set net [get_nets -of_objects $worst]
+set stages {}
+while {1} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    break
+  }
+  set cell [get_cells -of_objects $driver]
+  lappend stages [format "%s (%s) %.1f ps" [get_full_name $cell] [get_property $cell ref_name] [get_property $driver arrival_max_rise]]
+  set input [get_pins -quiet -of_objects $cell -filter "direction == input && (lib_pin_name == A || lib_pin_name == CLK)"]
+  if {$input eq ""} {
+    break
+  }
+  set net [get_nets -of_objects $input]
+}
+puts "Clock tree: latest path [get_full_name $worst]"
+foreach stage [lreverse $stages] {
+  puts "Clock tree:   $stage"
+}
+
 # Early branches
 # A branch whose latest register is more than 25 ps ahead of the latest of all gets
 # a buffer at its top, sized to the loads it takes over, so that its registers move

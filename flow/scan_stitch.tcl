@@ -83,10 +83,10 @@ proc crossing_landing {inst domain} {
 # Port buffers of the scan ports
 # The flow buffers the ports before global placement, while the scan ports are
 # still tied off in the RTL, so a scan port gets its buffer here, at its pin.
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set site [[lindex [$block getRows] 0] getSite]
+set ::mrc_port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 proc place_at_port {inst port} {
-  global block site
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
   set core [$block getCoreArea]
   set box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
@@ -99,7 +99,6 @@ proc place_at_port {inst port} {
 
 # Net that an input port drives into the core, past its port buffer
 proc port_input_net {block port} {
-  global port_buffer
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -118,7 +117,7 @@ proc port_input_net {block port} {
     $iterm disconnect
   }
   set name [string map {[ _ ] {}} $port]
-  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  set buffer [odb::dbInst_create $block $::mrc_port_buffer port_buffer_$name]
   place_at_port $buffer $bterm
   [$buffer findITerm A] connect $net
   set output [odb::dbNet_create $block ${name}_buffered]
@@ -239,7 +238,7 @@ dict for {chain flops} $chains {
         }
       }
     }
-    set driver [odb::dbInst_create $block $port_buffer port_buffer_scan_out$chain]
+    set driver [odb::dbInst_create $block $::mrc_port_buffer port_buffer_scan_out$chain]
     place_at_port $driver $port
     [$driver findITerm Y] connect $port_net
   }
