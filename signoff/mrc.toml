@@ -1,4 +1,4 @@
-include = ["signoff/mrc.limits.toml", "signoff/mrc_bumps.toml"]
+include = ["signoff/mrc.limits.toml", "signoff/mrc_bumps.toml", "signoff/mrc_common.toml"]
 design = "design.json"
 patience = 4
 
@@ -11,39 +11,10 @@ synth = "build/flow/results/asap7/mrc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/mrc/base/$stage.odb"
 gds = "build/flow/results/asap7/mrc/base/6_final.gds"
 
-# Hold rings
-[[macro]]
-name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { slow = "build/views/fakeregfile_128x64_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64_fast.lib" }
-model = ["macros/fakeregfile_128x64.sv"]
-
-# Trim tables
-[[macro]]
-name = "fakeram7_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
-lib = { slow = "build/views/fakeram7_128x64_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64_fast.lib" }
-model = ["macros/fakeram7_128x64.sv"]
-
 # Power over the sustained workload's steady state, after reset and warm-up
 [power]
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Scan chains are stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after placement"
 
 # Clock-domain crossings in func
 # Each monitor lane's FIFO pointers, drop count and the tracker's init flag cross
