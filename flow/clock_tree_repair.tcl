@@ -136,8 +136,8 @@ foreach inst [$block getInsts] {
 puts "Clock tree: $bypassed single-load buffers taken out"
 
 # Leaf gates that drive their registers directly
-# A leaf gate with up to 40 registers behind it drives them itself, one to three
-# sizes up and at their centre, in place of the builder's two buffer levels.
+# A leaf gate with up to 72 registers behind it drives them itself, sized to
+# their number and at their centre, in place of the builder's two buffer levels.
 set collapsed 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_icg [$inst getName]]} {
@@ -152,7 +152,7 @@ foreach inst [$block getInsts] {
   }
   lassign [clock_subtree $gated] buffers registers others
   set count [llength $registers]
-  if {$others > 0 || [llength $buffers] == 0 || $count > 40} {
+  if {$others > 0 || [llength $buffers] == 0 || $count > 72} {
     continue
   }
   set sum_x 0
@@ -169,7 +169,7 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
-  set drive [expr {$count <= 8 ? 2 : ($count <= 20 ? 3 : 4)}]
+  set drive [expr {$count <= 8 ? "2" : ($count <= 20 ? "3" : ($count <= 40 ? "5" : ($count <= 56 ? "6p67DC" : "8DC")))}]
   $inst swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_SL]
   snap_to_row $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   incr collapsed
@@ -358,7 +358,8 @@ foreach pin [concat $ungated_pins $gated_pins] {
 set removed 0
 for {set round 0} {$round < 40} {incr round} {
   lassign [latest_register $core_register_pins] worst worst_arrival
-  set net [$block findNet [get_full_name [get_nets -of_objects $worst]]]
+  # odb keeps the brackets of a flat name escaped
+  set net [$block findNet [string map {[ \\[ ] \\]} [get_full_name [get_nets -of_objects $worst]]]]
   set padding ""
   while {$net ne "NULL" && $net ne $root && $padding eq ""} {
     set driver ""
@@ -370,8 +371,15 @@ for {set round 0} {$round < 40} {incr round} {
     if {$driver eq ""} {
       break
     }
+    # A delay buffer that also carries the branch across the die is no padding
     if {[string match delaybuf_* [$driver getName]] && [llength [$net getITerms]] == 2} {
-      set padding $driver
+      lassign [$driver getLocation] driver_x driver_y
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+      }
+      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < 5 * $dbu} {
+        set padding $driver
+      }
     }
     set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
     set net [$input getNet]
