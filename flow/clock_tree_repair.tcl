@@ -377,7 +377,7 @@ for {set round 0} {$round < 40} {incr round} {
       foreach iterm [$net getITerms] {
         lassign [[$iterm getInst] getLocation] load_x load_y
       }
-      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < 5 * $dbu} {
+      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < 12 * $dbu} {
         set padding $driver
       }
     }
@@ -614,8 +614,8 @@ foreach name $::mrc_sram_gates {
 # Matched input delays at the capture flops
 # In shift the lane inputs may change right at the pin's clock edge, and the
 # capture flops see mon_clkK one buffer later. Every capture input of a lane gets
-# the same delay cell beside its flop, the smallest that gives 10 ps of shift hold
-# at both corners. Shift hold at these pins is the functional hold less the 600 ps
+# the same delay cells beside its flop, the fewest and smallest that give 10 ps of
+# shift hold at both corners. Shift hold at these pins is the functional hold less the 600 ps
 # by which the functional window's minimum input delay exceeds the shift one.
 proc capture_hold {pins corner} {
   set worst 1e9
@@ -635,43 +635,61 @@ proc capture_setup {pins} {
   }
   return $worst
 }
-set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set delay_options {
+  BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R} {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+  {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+}
+
+# Delay cells ahead of a capture flop, from its input buffer to its D pin
+proc capture_delay_chain {block flop} {
+  set chain {}
+  set net [[$flop findITerm D] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match mon_capture_delay* [[$iterm getInst] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $chain
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 dict for {lane names} $::mrc_capture_flops {
   set pins {}
   foreach name $names {
     lappend pins [get_pins [string map {\\ {}} $name]/D]
   }
-  set inserted {}
   set choice -1
+  set inserted 0
   while {min([capture_hold $pins fast], [capture_hold $pins slow]) < 10.0} {
     incr choice
-    if {$choice >= [llength $delay_cells]} {
-      utl::error FLW 975 "lane $lane: shift hold at the capture flops still misses with [lindex $delay_cells end]"
+    if {$choice >= [llength $delay_options]} {
+      utl::error FLW 975 "lane $lane: shift hold at the capture flops still misses with [lindex $delay_options end]"
     }
-    set cell [lindex $delay_cells $choice]
-    if {[llength $inserted] == 0} {
-      foreach pin $pins name $names {
-        set flop [$block findInst $name]
+    set option [lindex $delay_options $choice]
+    foreach pin $pins name $names {
+      set flop [$block findInst $name]
+      while {[llength [capture_delay_chain $block $flop]] < [llength $option]} {
         lassign [$flop getLocation] x y
-        set cell_name mon_capture_delay${lane}_[llength $inserted]
-        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $cell_name \
+        set cell_name mon_capture_delay${lane}_$inserted
+        insert_buffer -buffer_cell [lindex $option 0] -load_pins $pin -buffer_name $cell_name \
           -net_name ${cell_name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        lappend inserted $cell_name
+        incr inserted
       }
-    } else {
-      foreach name $names {
-        set delay_net [[[$block findInst $name] findITerm D] getNet]
-        foreach iterm [$delay_net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            [$iterm getInst] swapMaster [[ord::get_db] findMaster $cell]
-          }
-        }
+      foreach cell [capture_delay_chain $block $flop] master $option {
+        $cell swapMaster [[ord::get_db] findMaster $master]
       }
     }
     estimate_parasitics -placement
   }
   puts [format "Clock tree: lane %d capture inputs behind %s, shift hold %.1f ps at FF and %.1f ps at SS, functional setup %.1f ps" \
-    $lane [expr {$choice < 0 ? "no delay cell" : [lindex $delay_cells $choice]}] \
+    $lane [expr {$choice < 0 ? "no delay cell" : [join [lindex $delay_options $choice] " and "]}] \
     [capture_hold $pins fast] [capture_hold $pins slow] [capture_setup $pins]]
 }
 
