@@ -91,10 +91,10 @@ proc spread {values} {
 }
 
 # Register fed from a port through its input buffer
-# The input's register, past its port buffer and the delay cell at the flop
+# The input's register, past its port buffer and the delay cells at the flop
 proc port_register {port} {
   set net [get_nets $port]
-  for {set stage 0} {$stage < 3} {incr stage} {
+  for {set stage 0} {$stage < 4} {incr stage} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       set inst [get_cells -of_objects $load]
       if {[llength [get_pins -quiet [get_full_name $inst]/CLK]] == 1} {
