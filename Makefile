@@ -104,18 +104,19 @@ route: cts
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 		$(MAKE) --no-print-directory stage-figures STAGE=5_route)
 
-# ECO on the routed database, for the misses that sign-off found after the route.
-# It writes 5_route_eco.odb beside the router's result and is not yet part of the
-# chain to GDS: its incremental route has not converged (runs/r06_routing.rst).
+# ECO on the routed database, for the last misses of sign-off. It reads the
+# router's own result (5_3_fillcell.odb, which ORFS copies to 5_route.odb) and
+# writes 5_4_eco.odb; the edits are the script's default unless ECO_EDITS is set.
 eco: route
-	$(call staged,eco,flow/eco.tcl $(STAMPS)/route,$(RESULTS)/5_route_eco.odb,\
-		set -o pipefail && ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/5_route_eco.odb \
+	$(call staged,eco,flow/eco.tcl $(STAMPS)/route $(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_4_eco.odb,\
+		set -o pipefail && ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_4_eco.odb \
 			SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 			openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log)
 
-final: route
-	$(call staged,final,$(FINAL_INPUTS) $(STAMPS)/route,$(RESULTS)/6_final.gds,\
-		$(ORFS) do-finish do-gds && $(MAKE) --no-print-directory stage-figures STAGE=6_final)
+# ORFS's finish stage reads 5_route.odb, so the ECO's result takes its place
+final: eco
+	$(call staged,final,$(FINAL_INPUTS) $(STAMPS)/eco,$(RESULTS)/6_final.gds,\
+		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && $(ORFS) do-finish do-gds && $(MAKE) --no-print-directory stage-figures STAGE=6_final)
 	$(MAKE) --no-print-directory pictures
 
 # Timing at SS and FF, area and routing figures of one stage's database

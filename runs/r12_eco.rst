@@ -26,17 +26,18 @@ detailed route gave the same errors on the untouched routed database:
 
 The router takes the wires that it finds in the database as the nets'
 routing, and its first pass routes only the nets that have none. It still
-checks the wires it read, and it checks them against each net's own rules. The clock tree gave 1,020 clock nets a non-default rule
-(``CTS_NDR_*``, 36 nm spacing on M1 to M3), and every one of the 3,471
-errors had one of these nets as a source, 2,306 of them against the VDD or
-VSS rails. A typical one is an M1 shape of ``delaynet_77_core_clk``
-25 nm from the VSS rail, which the LEF's 18 nm allows and the rule's 36 nm
-does not. The router accepted exactly these wires when it made them in the
-flow's route stage (0 violations), so the errors come from reading them back
-with their rules, not from the edits. The second pass kept all 3,471. At the
-start of the third pass the router printed DRT-1231 (a pin without access
-point) on pins of two untouched flops, and the run was stopped there, 1 h
-36 min after it began.
+checks the wires it read, and it checks them against each net's own rules.
+The clock tree gave 1,020 clock nets a non-default rule (``CTS_NDR_*``,
+36 nm spacing on M1 to M3), and every one of the 3,471 errors had one of
+these nets as a source, 2,306 of them against the VDD or VSS rails. A
+typical one is an M1 shape of ``delaynet_77_core_clk`` 25 nm from the VSS
+rail, which the LEF's 18 nm allows and the rule's 36 nm does not. The router
+accepted exactly these wires when it made them in the flow's route stage
+(0 violations), so the errors come from reading them back with their rules,
+not from the edits. The second pass kept all 3,471. At the start of the
+third pass the router printed DRT-1231 (a pin without access point) on pins
+of two untouched flops, and the run was stopped there, 1 h 36 min after it
+began.
 
 Settings against the flow's route stage
 ---------------------------------------
@@ -119,7 +120,7 @@ Results
      - none
      - 0
      - 0
-     - 14 min 26 s (first pass 8 min 26 s)
+     - 13 min 8 s (first pass 7 min 56 s)
    * - r12, rules lifted
      - slew (1 driver), ports (12 buffers)
      - 28
@@ -146,16 +147,25 @@ Sign-off on the outputs (each its own ``--out`` folder under the build):
 
    signoff run signoff/mrc.toml --only routing -j 4 -D stage=<database>
    routed database          PASS  routing  5 of 5 items passed, 341 s
-   ECO, no edit             PASS  routing  5 of 5 items passed, 198 s
+   ECO, no edit             PASS  routing  5 of 5 items passed, 191 s
    ECO, slew and ports      PASS  routing  5 of 5 items passed, 205 s
 
    signoff run signoff/mrc.toml --only electrical -j 4 -D stage=<ECO, slew and ports>
    slew/func/SS   0 pins over; worst g_sub[3].u_tracker.seq_rdata[22]$_DFFE_PP_/SI 0.2624 ns (at most 0.32)
    port_buffers   0 ports meet logic with no buffer or pad between
-   FAIL  electrical   13 of 15 items passed: the two pending rows (slew, port buffers) have nothing left under them
+   FAIL  electrical   13 of 15 items passed, 208 s
+     fail pending/slew/*: nothing fails under the pending row mrc:electrical:slew/*: remove the row
+     fail pending/port_buffers: nothing fails under the pending row mrc:electrical:port_buffers: remove the row
 
 The ``stage`` value points from the flow's results folder to the ECO's
 output in the build folder (``../../../../../eco_helper/...``).
+
+``--only slack`` on the output with the slew and port edits gave 36 of 39
+items passed, a worst setup slack of +61.6 ps (r06: +59.1), and the three
+known hold misses in shift on the 68 lane capture flops (-204.4 ps at SS,
+-158.8 at TT, -137.1 at FF), which stay open. ORFS's finish and GDS steps
+(``do-finish do-gds``) ran on the output in a work folder of their own in 2
+min 46 s and wrote ``6_final.gds``.
 
 The run with the lane chains shows that the session now converges for a
 patch of a thousand cells too. On its output ``--only routing`` passed
@@ -165,22 +175,18 @@ pending row for hold in shift, which then has nothing under it. The chain
 edit needed one fix first: with its helper procedure defined inside the
 edit's ``if`` block, the script stopped in OpenROAD's direct run with
 ``can't read "worst"``, though it ran when sourced, so the procedure now
-stands at the top level as before.
-
-``--only slack`` on the same output gave 36 of 39 items passed, a worst
-setup slack of +61.6 ps (r06: +59.1), and the three known hold misses in
-shift on the 68 lane capture flops (-204.4 ps at SS, -158.8 at TT, -137.1
-at FF), which stay open. ORFS's finish and GDS steps (``do-finish do-gds``)
-ran on the output in a work folder of their own in 2 min 46 s and wrote
-``6_final.gds``.
+stands at the top level as before. The runs with no edit and with the
+chains used the script as it now stands; the run with the slew and port
+edits used it before that move and two comment changes.
 
 Not done or unchecked
 ---------------------
 
 The lane capture chains are dropped as the fix for hold in shift, so with
-the default edits the 68 capture flops still miss hold there. The ECO runs no antenna check of its
-own, and sign-off's ``antenna``, ``drc`` and ``lvs`` checks were not run on
-the ECO's output. The router's count is the ECO's gate (it stops with an
-error above zero), but that gate has not yet been seen to stop the script:
-the run with the rules kept was made in a scratch copy of the session. The
-Makefile still takes the router's result for ``make final``.
+the default edits the 68 capture flops still miss hold there. The ECO runs
+no antenna check of its own, and sign-off's ``antenna``, ``drc`` and ``lvs``
+checks were not run on the ECO's output. The router's count is the ECO's
+gate (it stops with an error above zero), but that gate has not yet been
+seen to stop the script: the run with the rules kept was made in a scratch
+copy of the session. The Makefile still takes the router's result for
+``make final``.
