@@ -149,3 +149,43 @@ record beside this file.
      -
      -
      - ``r08_bench_resets``
+   * - r07, clock tree
+     - f1a5d80
+     - clock tree, placement parasitics
+     - +9.8
+     - 0
+     - +10.4 SS, -13.3 FF
+     -
+     -
+     - 56,623 / 7,500 um2
+     - ``r07_closure``
+   * - r07, global route
+     - f1a5d80
+     - global route
+     - +26.7
+     - 0
+     - +13.4 SS, +3.8 FF
+     - 0
+     -
+     - 57,000 / 7,528 um2
+     - ``r07_closure``
+   * - r07, routed
+     - f1a5d80
+     - GDS
+     - +73.3
+     - 0
+     - +2.7 SS, -18.1 FF (flow view)
+     - 0
+     - 0
+     - 57,000 / 7,528 um2
+     - ``r07_closure``
+   * - r12, ECO session on the r06 database
+     - aa81122
+     - incremental route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``r12_eco``
