@@ -171,10 +171,68 @@ The FF hold figure of the flow is read with both corners loaded, which mixes
 the divided clock's latencies (see the clock tree notes of the sign-off
 command); sign-off times one corner at a time and decides it.
 
+Whole sign-off
+--------------
+
+``signoff run signoff/mrc.toml -j 10 --out build/signoff/r07`` on the routed
+database (without ``--record``) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mrc (not signed off): 23 passed; failed: rtl, crossings, slack, clocks, electrical, record
+
+``rtl`` and ``electrical`` failed only because their pending rows had
+nothing left under them: the rtl comparison now pairs every register
+(4 of 26,006 points rest on random cycles), and slew and port buffers pass.
+``crossings`` found the top bits of two binary counts that synthesis kept
+under their binary names in lane 0 (``drop_binary[3]``, ``write_ptr[3]``);
+with them listed beside the Gray names, ``--only crossings`` passes. The
+lane capture flops meet hold in shift at every corner. What fails:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.018081 ns (at least 0), g_ring[3].u_ring.stage_data[1][61]$_DFFE_PP_/QN
+        to g_ring[3].u_ring.stage_data[0][61]$_DFFE_PP_/SI; 35 of 17171 endpoints miss
+   fail slew/func/TT: 111.27 ps (at most 60), g_ring[3].u_ring.stage_data[0][32]$_DFFE_PP_/CLK;
+        598 of 7929 pins over
+
+Both come from the leaf gates that drive up to 72 registers directly. At
+SS the capture side of the worst path reads:
+
+.. code-block:: text
+
+     64   40.9829    0.0608    0.0290    0.2884 ^ _89754_/GCLK (ICGx8DC_ASAP7_75t_SL)
+                     0.1121    0.0335    0.3219 ^ g_ring[3].u_ring.stage_data[0][61]$_DFFE_PP_/CLK
+
+while its launch flop hangs on another such gate 30 ps earlier. The next
+run lowers that limit or keeps one buffer level below the largest gates,
+and takes the clock rule off the nets that drive registers.
+
+.. list-table:: Own target scripts on this database
+   :header-rows: 1
+
+   * - Script
+     - Figure
+   * - ``scripts/idle_power.sh`` (power check at TT, idle and workload windows)
+     - idle 2.409 mW, full load 8.612 mW, 28.0% (target 15%)
+   * - ``scripts/gated_flops.py`` (sign-off's final netlist)
+     - 94.29% of flops behind gates
+   * - ``scripts/vt_share.py``
+     - 13.08% SLVT
+   * - ``scripts/scan_shift.sh``
+     - 21 of 21 chains
+   * - ``scripts/four_state_reset.sh``
+     - 0 outputs unknown after reset
+
+Sign-off's power check gave 33.08 mW over the workload (r06: 34.45 mW), and
+the idle figure fell from 2.92 to 2.41 mW but full load fell with it, so the
+ratio moved from 29.2% to 28.0%.
+
 Not done in this run
 --------------------
 
 The ECO stage (run r12) joined the chain to GDS after this run's final
 stage had been written, so this database did not pass through it. The
-idle power, hand-off views, lane report and scan shift were not run again
-on this database.
+hand-off views, model checks and lane report were not written again from
+this database; those in the records are from r06. No ``--record`` or
+``--release`` run was made on it.
