@@ -9,132 +9,158 @@ send new delay codes to a drifted rank during its refresh, holding that
 rank's requests meanwhile. It is one flat level, `mrc`, in ASAP7 at an
 800 MHz core clock, with about 50,000 cells and twelve 128x64 SRAMs.
 
-![Routed layout of mrc, M4 to M7: the ring pairs across the middle, the trim tables in a column at the east edge](doc/layout.png)
+![Floorplan of mrc: the hold ring pairs across the middle, the trim tables in a column at the east edge, cells coloured by unit, ports by edge](doc/floorplan.png)
 
-The picture is the routed GDS of run r06 (M4 to M7; the SRAMs have no drawn
-layout, so only their pins and straps show).
+The picture is the routed database of run r07, drawn by `make pictures`,
+which also writes [doc/clock_top.png](doc/clock_top.png) (the core_clk tree
+from the pin to the first clock gates) and [doc/layout.png](doc/layout.png)
+(the routed GDS, M4 to M7). Cells that synthesis left unnamed take the unit
+of the named cells on their nets.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen as of commit 96f281a
-(see below). The routed, extracted design of run r06 has been through a whole
-`signoff run` in both modes at SS, TT and FF, twice (s1, and s2 with
-`--record`, on the same database): 25 checks pass, among them drc, lvs,
-routing, power, ir, gatesim, equiv, crossings, clocks and sdc, and rtl,
-slack and electrical fail, each listed in
-[signoff/pending](signoff/pending) with its figure. s2 ended SIGNOFF FAIL
-only because the list still held a row for the missing record, which its
-own `--record` made empty; that row is gone, so the three listed misses are
-all that fail. The figures below come from those runs unless
-the row names another.
+The design is **not signed off**, and release 1.0 is not declared. The
+routed, extracted design of run r07 (flow of commit f1a5d80, RTL of 6bb0b16)
+went through a whole `signoff run` in both modes at SS, TT and FF: 23
+checks pass, among them drc, lvs, routing, power, ir, gatesim, equiv, bench,
+coverage, mutants and sdc. The `rtl` comparison, slew, the port buffers and
+the lane capture hold in shift, which failed in r06, now pass, and crossings
+passes with the configuration of commit e9fc64f. What stays open is listed
+in [signoff/pending](signoff/pending): hold on 35 ring scan inputs at FF and
+15 at TT, clock slew at the leaf gates that drive their registers directly,
+and the idle ratio. The figures below come from run r07 unless the row names
+another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in func, core clock 1.25 ns | WNS >= 0 at SS, TT, FF | +59.1 ps SS, +182.8 TT, +236.4 FF | r06 s2, c128150 |
-| Hold in func | >= 0 | +4.6 ps SS, +7.3 TT, +4.8 FF | r06 s2, c128150 |
-| Setup and hold in shift (10 ns) | >= 0 | setup +967 ps; hold -204.4 ps SS on 68 lane capture flops (miss, ECO below) | r06 s2, c128150 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | two pins 3.2 ps over 320 ps at SS, 12 unbuffered scan ports (miss, ECO below) | r06 s2, c128150 |
-| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r06 s2, c128150 |
-| Final netlist against synthesized netlist (equiv) | proved | proved | r06 s2, c128150 |
-| Final netlist against the RTL (rtl) | proved | 7 registers differ, 3 undecided, 3,971 unmatched (miss) | r06 s2, c128150 |
-| Bench on both netlists (gatesim) | pass | pass | r06 s2, c128150 |
-| Static IR drop per rail, bumps as feed points | 3% | 1.69% (11.8 mV) | r06 s2, c128150 |
-| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, c128150 |
-| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, c128150 |
-| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, c128150 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants, c128150 |
-| Cells (estimate 50,000) | nearest 50,000 | 50,136 synthesized, 59,495 placed | r06 s2, c128150 |
-| core_clk insertion at SS | 350 ps | 415 ps (miss) | r06, routed, flow SPEF |
-| core_clk skew at SS | 80 ps | 89 ps (miss) | r06, routed, flow SPEF |
-| upd_clk insertion to its pins | 420 ps | 376 to 380 ps | r06, routed, flow SPEF |
-| Monitor lane capture skew | 60 ps | 1.4 to 10.1 ps | r06, routed, flow SPEF |
-| Update lane pin skew | 80 ps | 3.9 to 17.7 ps | r06, routed, flow SPEF |
-| Idle standard-cell power against full load | <= 15% | 29.3% (miss) | r06, routed, TT |
-| Flops behind clock gates | >= 90% | 92.4% (final netlist) | r06 |
-| SLVT share of instances | <= 32% | 12.6% (final netlist) | r06 |
-| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r06 |
-| No control output unknown after reset (four-state) | 0 | 0 | `make four-state`, c128150 |
-| Utilization at floorplan | 52% | 52.3%; 57.8% routed | p1, r06 |
+| Setup in func and shift | WNS >= 0 at SS, TT, FF | +68.3 ps SS (sign-off) | r07, f1a5d80 |
+| Hold in func and shift | >= 0 | +5.7 ps SS; -9.2 ps TT on 15 and -18.1 ps FF on 35 ring scan inputs (miss) | r07, f1a5d80 |
+| Lane capture hold in shift | >= 0 | passes at every corner (r06: -204.4 ps) | r07, f1a5d80 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass (r06: two pins over, 12 ports unbuffered) | r07, f1a5d80 |
+| Clock slew at register pins | 60 ps | 111.3 ps at TT on 598 of 7,929 pins (miss) | r07, f1a5d80 |
+| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r07, f1a5d80 |
+| Final netlist against synthesized netlist (equiv) | proved | proved | r07, f1a5d80 |
+| Final netlist against the RTL (rtl) | proved | every register paired; 4 of 26,006 points rest on random cycles | r07, f1a5d80 |
+| Clock-domain crossings | listed and structured | pass | r07 database, e9fc64f |
+| Bench on both netlists (gatesim) | pass | pass | r07, f1a5d80 |
+| Static IR drop per rail, bumps as feed points | 3% | 1.37% (9.6 mV) | r07, f1a5d80 |
+| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, r07 |
+| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, r07 |
+| Oldest held request, drift injection at the slowest ready | 700, 730, 760 cycles | 460, 458, 453 | bench `drift`, r08 |
+| Hold start and last code inside each rank's refresh | 236 cycles | hold ends by 169, last code by 166 | bench `drift`, r08 |
+| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, r07 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r07 |
+| Cells (estimate 50,000) | nearest 50,000 | 50,307 synthesized, 57,000 placed | r07 |
+| Die area | at most 21,600 um2 | 21,561 um2 | r07 |
+| core_clk insertion at SS | 350 ps | 324.3 ps | r07, routed, `make clock-figures` |
+| core_clk skew at SS | 80 ps | 54.7 ps | r07, routed, `make clock-figures` |
+| Unit gate clock-gating setup at SS | >= 0 | +309.9 ps | r07, routed, stage figures |
+| upd_clk insertion to its pins | 420 ps | 389 to 392 ps | r07, routed |
+| Monitor lane capture skew | 60 ps | 4.5 to 17.0 ps | r07, routed |
+| Update lane pin skew | 80 ps | 8.3 to 18.9 ps | r07, routed |
+| Idle standard-cell power against full load | <= 15% | 28.0% (2.409 against 8.612 mW, TT, miss) | r07, sign-off's power check |
+| Flops behind clock gates | >= 90% | 94.3% (final netlist) | r07 |
+| SLVT share of instances | <= 32% | 13.1% (final netlist) | r07 |
+| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r07 |
+| No control output unknown after reset (four-state) | 0 | 0 | r07 |
+| Outputs differing after reset from random starts (two-state) | 0 | 0 of 7 runs | `make two-state-reset`, r08 |
+| Utilization at floorplan | 52% | 52.3%; 55.2% routed | p1, r07 |
 
 Setup and hold are sign-off's figures (extracted parasitics, 5% OCV). The
 SRAM timing rests on derived slow and fast views, so every figure that
 involves a macro is an estimate. The records of the runs are in
 [runs/](runs/runs.rst).
 
-## RTL freeze
+## RTL freeze and later changes
 
-The RTL is frozen as of commit 96f281a, its last change. The routed run r06
-and the whole sign-off on it were made from that RTL, and the idle run added
-in c128150 changed only the testbench. Any later RTL change needs a reason
-from a report, a review or a failing test, named in its commit message. Two
-open items may give such reasons: the `rtl` check and the idle power ratio
-(below).
+The RTL was frozen as of commit 96f281a. Two later changes each name the
+report that gave their reason:
+
+- 3b618fd: idle clock gating (a notice gate in each drift tracker, the
+  scheduler's prescaler split into an ungated low part and a gated upper
+  part), for the idle power record r09 (29.2% against 15%). It went through
+  a review from the requirements and the specification (G1 to G5 in the
+  design review).
+- 6bb0b16: the rings' cycle counters back on the free clock, because that
+  review showed that the gated counter breaks the defer check's exact timing
+  (G1).
+
+Synthesis changed too (run r10): register arrays are mapped to flops before
+generic synthesis and every flop takes its register bit's name, which the
+comparison with the RTL pairs on.
+
+## Clock tree
+
+The tree builder builds the core_clk tree, and the repair hook then
+restructures it (run r07): root buffers beside the pin, the builder's dummy
+loads and single-load buffers out, leaf gates of up to 72 registers driving
+them directly, padding off the latest path, and small buffers at the top of
+each early branch. Each monitor lane's 17 capture flops hang on one buffer at
+their pins, and each capture input passes the same delay cells for hold in
+shift. [doc/clock_top.png](doc/clock_top.png) shows the tree's top, and
+[runs/r07_closure.rst](runs/r07_closure.rst) reads its latest path stage by
+stage.
+
 
 ## The ECO
 
-`flow/eco.tcl` (`make eco`) is the scripted patch for the misses of the
-whole sign-off run: a chain of buffers ahead of each lane capture flop for
-hold in shift, buffers on the twelve scan ports and one driver sized up for
-slew, then an incremental detailed route. Its route has not converged: both
-runs (with HB4xp67 delay cells, then with BUFx2 chains) were left with about
-1,960 M1 and 1,540 M2 spacing errors after their first passes, the same with
-either cell, although the routed database passes sign-off's router check.
-It therefore writes `5_route_eco.odb` beside the router's result, and
-`make final` does not use it. The figures above are those of the database
-without the ECO.
+`flow/eco.tcl` is the scripted last stage before GDS: `make final` takes its
+database (`5_4_eco.odb`). Its edits are a list (`ECO_EDITS`): drivers sized up
+for slew, buffers on scan ports without one, and a delay chain ahead of the
+lane capture flops, which is kept but no longer used. Run r12 found why the
+r06 ECO did not converge: the router checked the wires that it read back
+against the clock nets' non-default rules. The ECO lifts those rules on nets
+that keep their wires and restores them, and with no edit it reproduces the
+routed database with 0 violations. Run r07's database was written before
+this stage joined the chain, so it did not pass through it.
 
 ## Known weaknesses
 
-- The `rtl` check fails: seven registers differ from the RTL after the proof
-  (four named `age_saturated`, two of the scheduler's interval counters and
-  one of its due flags), three are undecided and 3,971 are left unmatched.
-  The final netlist is proved equal to the synthesized one and the bench
-  passes on both netlists, but nothing else compares the synthesized netlist
-  with the RTL, so a synthesis fault is not ruled out.
-- Idle standard-cell power is 29.3% of full load against the 15% limit. In
-  idle the clock tree above the unit gates keeps toggling: its BUFx12 leaf
-  and padding buffers and about 400 ungated flops (tracker counters and
-  synchronizers, ring cycle counters, scheduler registers) give most of it.
-  Downsizing the padding and light leaves to BUFx4 gave 25.6% on the
-  clock-tree database, at 20 ps more skew, and was not kept.
-- core_clk insertion and skew miss their targets (two attempts, runs r04 and
-  r06). Every gated register sits behind a unit gate and a leaf gate, and the
-  tree builder pads the ungated registers to the gated branches' latency.
-- Three mutants survive the bench: a flipped lowest bit of a ring's age
-  bound (it changes a decision only at a one-cycle boundary that the
-  specification leaves open), an arrival and a departure in one epoch
-  counted as two departures (it needs a narrow sequence once per epoch), and
-  a ring output-stage count without its reset (the release port pops the
-  stale entries during the reset, so it cannot be seen at the ports after a
-  reset of legal length).
-- The bench accepts, for each trim word, any filter state between the first
-  fold that could set the drift flag and the refresh, because the
-  specification leaves the prefetch's timing open.
-- The four-state simulation does not see a missing reset on a flop whose
-  next value is known when Icarus takes the else branch of an unknown
-  condition (a missing `upd_valid` reset was not caught).
+- Hold misses by up to 18.1 ps at FF on 35 scan inputs between neighbouring
+  ring flops, and 598 register clock pins see up to 111 ps of clock slew
+  (limit 60 ps). Both come from the leaf gates that drive up to 72
+  registers directly (r07). The same leaf nets carry the clock rule's double
+  spacing, which made detailed routing take 2 h 9 min.
+- The idle ratio is 28.0% against 15% after three attempts (r06 29.3%, the
+  r06 tree with smaller padding 25.6%, r07 28.0%). In idle the clock tree
+  above the unit gates and the ungated core_clk flops take about 1.5 mW.
+- The tree's upper levels are the builder's. A designed trunk with a hub and
+  taps put the registers 30 ps later than the builder's levels and was
+  dropped (r07).
+- One mutant survives: a ring's output-stage count without its reset. The
+  port empties the stage within seven edges of reset, so no port shows it
+  after a legal reset (r08).
+- Prefetch codes are checked exactly only where a sequencer is free and no
+  other rank is due (`drift`, `reset_mon`); elsewhere the bench accepts the
+  window from the first possible flag to the refresh. The trace checker
+  judges defer decisions with the loose bounds, not the exact cycle.
+- The two-state reset check draws random states at power-up only.
 - The scan simulation checks shift only, not capture or fault coverage.
-- The idle power figure leaves out glitches, and cells fed only from SRAM
-  read data get no activity (0.45% of the workload's toggles).
-- The hand-off timing models have no arcs for the update lane outputs,
-  because `write_timing_model` cannot model the internally generated
-  `upd_clk`; the integration notes give those windows instead.
+- The hand-off views, their model checks and the lane report in `doc/` are
+  from run r06 (r13), not yet from r07. The models carry no on-chip
+  variation, and their update-lane arcs are derived from the block's own
+  timing (r13). The PHY slice's outline is a placeholder.
+- The flow's own hold view at FF (-18.1 ps) is read with both corners
+  loaded; sign-off times one corner at a time.
+- Idle power leaves out glitches, as sign-off's power check states.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the MRC block specification, the MRC interface specification, the integration notes, the design review, the layout picture |
+| `doc/` | the MRC block specification, the MRC interface specification, the integration notes, the design review, the lane timing reports, the layout and clock-tree pictures |
 | `rtl/` | SystemVerilog, one module per file; `mrc.sv` is the top |
 | `macros/` | behavioural models of the two SRAM macros |
 | `tb/` | self-checking testbench, eleven runs |
 | `model/` | reference model in Python, trace checker and its tests |
 | `constraints/` | SDC for `func` and `shift`, scan ports |
 | `flow/` | ORFS configuration and the project's hooks: synthesis, floorplan, pins, power grid, scan, clock tree, ECO, hand-off views, checks |
-| `scripts/` | derived SRAM views, floorplan check, gated-flop and SLVT shares, four-state reset, scan shift and idle power simulations, clock figures, bump feed points, layout picture |
+| `phy/` | black-box views of one PHY slice (Verilog, Liberty, LEF) and the flat lane timing setup |
+| `mk/` | make targets of the hand-off views, power, pictures and reset tests |
+| `scripts/` | derived SRAM views, floorplan check, gated-flop and SLVT shares, four-state and two-state reset, scan shift, idle power ratio and breakdown, clock figures, lane report, hand-off checks, bump feed points, pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs and their records |
-| `tests/` | test inputs written for the project's own checks |
+| `tests/` | test inputs written for the project's own checks, the reset and scan benches |
 
 ## Tools
 
@@ -155,23 +181,31 @@ unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
 an unconnected supply), the floorplan and scan check, `signoff run --early`
 on the placed database, and the own target checks, each with a bad input
 that it must reject. Single steps: `make synth`, `make place`, `make timing`,
-`make check-floorplan`, `make early`, `make four-state`, `make gated-flops`,
-`make vt-share`, `make function`.
+`make check-floorplan`, `make early`, `make four-state`, `make two-state-reset`,
+`make gated-flops`, `make vt-share`, `make function`.
 
 The whole level is rebuilt and judged by
 
     make signoff
 
 which runs the flow from synthesis to GDS (`make final`: synthesis,
-floorplan, placement, clock tree, routing and the final stage, each
-stage redone only when the content of its inputs changes), writes the
-hand-off views (`make handoff`: GDS, abstract LEF, netlist, SPEF and a
-Liberty model per mode and corner, one corner to an OpenROAD session), runs
-the own target scripts on the final database (four-state, gated flops, SLVT
-share, scan shift, clock figures, idle power, each with its bad input), and
-then the whole `signoff run`. It takes about three hours on 8 threads and is
+floorplan, placement, clock tree, routing, the ECO and the final stage,
+each stage redone only when the content of its inputs changes), writes the
+hand-off views (`make handoff`: GDS, abstract LEF, netlist, SPEF per corner,
+a Liberty model per mode and corner with the update-lane arcs added, the
+SDC of each mode and a manifest), checks the models against the block
+(`make handoff-check`), times the lanes flat with the PHY views
+(`make handoff-lanes`), writes the lane report (`make lane-report`), runs
+the own target scripts on the final database (four-state, two-state reset,
+gated flops, SLVT share, scan shift, clock figures, idle power and its
+breakdown, each with its bad input), and then the whole `signoff run`. It takes about four hours on 8 threads and is
 not part of CI. It ends with a list of what failed, and exits 1 until the
 design is signed off. `make bumps` regenerates the IR drop's feed points in
 `signoff/mrc_bumps.toml` from the final database.
 
 `build/` holds every result and is never committed.
+
+`make -n` runs every recipe that calls make itself, and the flow's stage
+targets do, so it rebuilds rather than prints: use it only on single
+scripts. `make idle-power` and `make handoff` take the final database, so
+they run the flow first when its inputs changed.
