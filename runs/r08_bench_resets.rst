@@ -15,7 +15,7 @@ with
 
 .. code-block:: text
 
-   signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants -j 3 --out build/tb_helper/function
+   signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/function
 
 which passed every check it ran in 4 min 52 s (``SIGNOFF PARTIAL``, 5 passed).
 

@@ -271,7 +271,7 @@ and mutants were run on the patched RTL in a copy of the repository:
 .. code-block:: text
 
    signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants -j 2
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the copy had no locked limits to compare)
    PASS  design       14 of 14 items passed, 5 s
    PASS  bench        18 of 18 items passed, 128 s
    PASS  coverage     3 of 3 items passed, 130 s

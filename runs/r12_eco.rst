@@ -158,7 +158,7 @@ Sign-off on the outputs (each its own ``--out`` folder under the build):
      fail pending/port_buffers: nothing fails under the pending row mrc:electrical:port_buffers: remove the row
 
 The ``stage`` value points from the flow's results folder to the ECO's
-output in the build folder (``../../../../../eco_helper/...``).
+output in the build folder ((a copy of the database outside the flow folder)).
 
 ``--only slack`` on the output with the slew and port edits gave 36 of 39
 items passed, a worst setup slack of +61.6 ps (r06: +59.1), and the three
