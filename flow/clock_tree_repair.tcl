@@ -139,6 +139,7 @@ puts "Clock tree: $bypassed single-load buffers taken out"
 # A leaf gate with up to 72 registers behind it drives them itself, sized to
 # their number and at their centre, in place of the builder's two buffer levels.
 set collapsed 0
+set ::mrc_wide_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_icg [$inst getName]]} {
     continue
@@ -169,12 +170,77 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
-  set drive [expr {$count <= 8 ? "2" : ($count <= 20 ? "3" : ($count <= 40 ? "5" : ($count <= 56 ? "6p67DC" : "8DC")))}]
+  set drive [expr {$count <= 8 ? "2" : ($count <= 20 ? "3" : "5")}]
   $inst swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_SL]
   snap_to_row $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   incr collapsed
+  if {$count > 40} {
+    lappend ::mrc_wide_gates $inst
+  }
 }
 puts "Clock tree: $collapsed leaf gates drive their registers directly"
+
+# Wide leaf gates cloned
+# In run r07 an ICGx8DC driving 64 ring registers over 10 x 15 um put 50 to 111 ps
+# of slew on their clock pins at TT, against the 60 ps limit of the specification's
+# clock rules, and the slow edges made the neighbouring scan inputs miss hold. A
+# gate with more than 40 registers is cloned: each copy takes the same clock,
+# enable and test enable and drives at most 36 of the registers, split along the
+# longer side of their spread and placed at their centre. The registers keep one
+# gate level, so their insertion stays with the other leaves.
+set cloned 0
+foreach inst $::mrc_wide_gates {
+  set gated [[$inst findITerm GCLK] getNet]
+  set registers {}
+  set min_x 1e12
+  set max_x -1e12
+  set min_y 1e12
+  set max_y -1e12
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend registers [list $iterm $x $y]
+      set min_x [expr {min($min_x, $x)}]
+      set max_x [expr {max($max_x, $x)}]
+      set min_y [expr {min($min_y, $y)}]
+      set max_y [expr {max($max_y, $y)}]
+    }
+  }
+  set axis [expr {$max_y - $min_y > $max_x - $min_x ? 2 : 1}]
+  set registers [lsort -integer -index $axis $registers]
+  set count [llength $registers]
+  set groups [expr {($count + 35) / 36}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $registers [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    if {$group == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$group]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated getName]_clone$group]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach member $members {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $net
+      }
+      incr cloned
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set size [llength $members]
+    $gate swapMaster [[ord::get_db] findMaster ICGx[expr {$size <= 20 ? "3" : "5"}]_ASAP7_75t_SL]
+    snap_to_row $gate [expr {$sum_x / $size}] [expr {$sum_y / $size}]
+  }
+}
+global_connect
+puts "Clock tree: [llength $::mrc_wide_gates] leaf gates with more than 40 registers cloned into $cloned more"
 
 # Register tree of core_clk: nets reached from the pin through buffers only, with
 # the centre of the flops that each one clocks
@@ -461,7 +527,8 @@ for {set round 0} {$round < 8} {incr round} {
         set driver [$iterm getInst]
       }
     }
-    set cell [expr {$loads <= 4 ? "BUFx2_ASAP7_75t_SL" : ($loads <= 12 ? "BUFx4f_ASAP7_75t_SL" : "BUFx6f_ASAP7_75t_SL")}]
+    # run r07: a BUFx6f on 66 registers gave 78 ps of slew at TT
+    set cell [expr {$loads <= 4 ? "BUFx2_ASAP7_75t_SL" : ($loads <= 12 ? "BUFx4f_ASAP7_75t_SL" : ($loads <= 24 ? "BUFx6f_ASAP7_75t_SL" : "BUFx12_ASAP7_75t_SL"))}]
     lassign [$driver getLocation] x y
     insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [$net getName]]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -696,6 +763,26 @@ dict for {lane names} $::mrc_capture_flops {
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/4_cts_setup_before_repair.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/4_cts_hold_before_repair.rpt
 puts "Clock tree: before repair, setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
+
+# Non-default rules off the nets that reach registers
+# The builder gives its upper nets double spacing, and a leaf gate that now drives
+# its registers directly keeps the rule of the net it drove before. In run r07 the
+# detailed router spent most of its two hours on such nets, where the wide spacing
+# meets every register's pin. Leaf nets keep the LEF's rules; the trunk keeps its.
+set plain 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
+      $net setNonDefaultRule NULL
+      incr plain
+      break
+    }
+  }
+}
+puts "Clock tree: non-default rule taken off $plain nets that reach registers"
 
 repair_timing_helper -setup
 

@@ -10,7 +10,7 @@ if {![file exists $::env(ECO_IN)]} {
 }
 
 # Edits
-set edits {slew_drivers scan_port_buffers}
+set edits {slew_drivers scan_port_buffers scan_hold}
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   set edits $::env(ECO_EDITS)
 }
@@ -18,7 +18,7 @@ if {$edits eq "none"} {
   set edits {}
 }
 foreach edit $edits {
-  if {$edit ni {slew_drivers lane_capture_delay scan_port_buffers}} {
+  if {$edit ni {slew_drivers lane_capture_delay scan_port_buffers scan_hold}} {
     error "eco: unknown edit $edit"
   }
 }
@@ -36,10 +36,64 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(ECO_IN)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Shift mode: the lane inputs are timed at their pins with no hold margin there
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, so
+# with scan_en held as in shift the gated registers would go untimed here; it is
+# left free, as in the flow.
+unset_case_analysis [get_ports scan_en]
+
+# Scan inputs short of hold on the routed wires
+# In run r07 sign-off found 35 scan inputs 18 ps short of hold at FF, each fed
+# straight from its chain neighbour's QN, while the flow's estimates, which the
+# tree's hold repair worked from, had them met (a chain's first flop, fed from its
+# scan_in port, is a scan input too). flow/eco_hold_list.tcl times the
+# extracted routed database one corner and mode a session, as sign-off does, and
+# lists each scan input under the margin with its slack. ECO_HOLD_LISTS names
+# those lists as corner:file; a pin's slack at a corner is its worst over the modes.
+set hold_margin 10.0
+set hold_slacks {}
+if {"scan_hold" in $edits} {
+  if {![info exists ::env(ECO_HOLD_LISTS)] || $::env(ECO_HOLD_LISTS) eq ""} {
+    error "eco: the scan_hold edit needs ECO_HOLD_LISTS"
+  }
+  foreach entry $::env(ECO_HOLD_LISTS) {
+    lassign [split $entry :] corner file
+    if {$corner ni {slow fast} || ![file exists $file]} {
+      error "eco: hold list $entry is not a corner and an existing file"
+    }
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+      if {[string trim $line] eq ""} {
+        continue
+      }
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        error "eco: unreadable line in $file: $line"
+      }
+      lassign $line pin slack
+      set key [list $pin $corner]
+      if {![dict exists $hold_slacks $key] || $slack < [dict get $hold_slacks $key]} {
+        dict set hold_slacks $key $slack
+      }
+    }
+    close $stream
+  }
+}
+# the listed pins, each with its extracted slack at both corners (the margin where unlisted)
+set hold_pins {}
+dict for {key slack} $hold_slacks {
+  dict set hold_pins [lindex $key 0] {}
+}
+foreach pin [dict keys $hold_pins] {
+  foreach corner {slow fast} {
+    set key [list $pin $corner]
+    dict set hold_pins $pin $corner [expr {[dict exists $hold_slacks $key] ? [dict get $hold_slacks $key] : $hold_margin}]
+  }
+}
+puts "ECO: [dict size $hold_pins] scan inputs under $hold_margin ps of hold on the extracted wires"
 remove_fillers
 set_routing_layers -signal M2-M7
 set_routing_layers -clock M4-M7
@@ -134,6 +188,92 @@ if {"lane_capture_delay" in $edits} {
   }
   puts [format "ECO: %d buffers ahead of each capture flop, capture hold in shift %.1f ps at FF and %.1f ps at SS" \
     $stages [worst_capture_hold $capture_pins fast] [worst_capture_hold $capture_pins slow]]
+}
+
+# Delay cells at the scan inputs
+# Each listed scan input gets the fewest and smallest delay cells, beside its flop,
+# that bring its extracted hold slack to the margin at both corners. The placement
+# estimate is not the routed one, so a chain is judged by what it adds to the
+# estimate's slack, on top of the extracted slack.
+proc hold_slack {pin corner} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -to [get_pins $pin] -corner $corner] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc hold_chain {block flop} {
+  set chain {}
+  set net [[$flop findITerm SI] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match eco_hold_* [[$iterm getInst] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $chain
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+if {[dict size $hold_pins] > 0} {
+  set hold_options {
+    BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+    {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  }
+  set estimate_before {}
+  foreach pin [dict keys $hold_pins] {
+    foreach corner {slow fast} {
+      dict set estimate_before $pin $corner [hold_slack $pin $corner]
+    }
+  }
+  set inserted 0
+  set open [dict keys $hold_pins]
+  set chosen {}
+  foreach option $hold_options {
+    if {[llength $open] == 0} {
+      break
+    }
+    foreach pin $open {
+      set flop [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects [get_pins $pin]]]]]
+      while {[llength [hold_chain $block $flop]] < [llength $option]} {
+        lassign [$flop getLocation] x y
+        insert_buffer -buffer_cell [lindex $option 0] -load_pins [get_pins $pin] -buffer_name eco_hold_${inserted}_ \
+          -net_name eco_hold_net_${inserted}_ -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr inserted
+      }
+      foreach cell [hold_chain $block $flop] master $option {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+      }
+      dict set chosen $pin $option
+    }
+    estimate_parasitics -placement
+    set still {}
+    foreach pin $open {
+      foreach corner {slow fast} {
+        set expected [expr {[dict get $hold_pins $pin $corner] + [hold_slack $pin $corner] - [dict get $estimate_before $pin $corner]}]
+        if {$expected < $hold_margin} {
+          lappend still $pin
+          break
+        }
+      }
+    }
+    set open $still
+  }
+  dict for {pin option} $chosen {
+    puts [format "ECO: hold at %s: %.1f ps at FF and %.1f ps at SS extracted, %s added %.1f and %.1f ps in the estimate" $pin \
+      [dict get $hold_pins $pin fast] [dict get $hold_pins $pin slow] [join $option " and "] \
+      [expr {[hold_slack $pin fast] - [dict get $estimate_before $pin fast]}] \
+      [expr {[hold_slack $pin slow] - [dict get $estimate_before $pin slow]}]]
+  }
+  foreach pin $open {
+    puts "ECO: hold at $pin still under the margin with the longest chain"
+  }
+  puts "ECO: $inserted delay cells at [dict size $hold_pins] scan inputs, [llength $open] still under the margin"
 }
 
 # Port buffers on the scan ports
