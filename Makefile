@@ -107,22 +107,26 @@ route: cts
 # ECO on the routed database, for the last misses of sign-off. It reads the
 # router's own result (5_3_fillcell.odb, which ORFS copies to 5_route.odb) and
 # writes 5_4_eco.odb; the edits are the script's default unless ECO_EDITS is set.
-# Before the edits, the scan inputs short of hold are listed from the extracted
-# wires, one corner and mode a session (flow/eco_hold_list.tcl).
+# Before the edits, the inputs short of hold are listed from the extracted wires,
+# one corner and mode a session (flow/eco_hold_list.tcl); the session at SS in func
+# also gives the setup slack of each listed data input.
 ECO_HOLD := $(WORK)/eco_hold
+ECO_HOLD_FILES = $(foreach c,fast slow,$(foreach m,func shift,$(ECO_HOLD)/$(c)_$(m).txt))
 ECO_HOLD_LIST = ODB=$(RESULTS)/5_3_fillcell.odb SPEF=$(ECO_HOLD)/5_3_fillcell.spef MARGIN=8 FLOW_HOME=$(FLOW_HOME) \
-	CORNER=$(1) MODE=$(2) LIB_FILES="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" OUT=$(ECO_HOLD)/$(1)_$(2).txt \
+	CORNER=$(1) MODE=$(2) LIB_FILES="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" OUT=$(ECO_HOLD)/$(1)_$(2).txt $(3) \
 	openroad -exit -no_init -threads 2 flow/eco_hold_list.tcl > $(ECO_HOLD)/$(1)_$(2).log 2>&1
 eco: route
 	$(call staged,eco,flow/eco.tcl flow/eco_hold_list.tcl $(SDC) $(STAMPS)/route $(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_4_eco.odb,\
 		set -o pipefail && rm -rf $(ECO_HOLD) && mkdir -p $(ECO_HOLD) && \
-		{ $(call ECO_HOLD_LIST,fast,shift) || { tail $(ECO_HOLD)/fast_shift.log; false; }; } && \
-		{ $(call ECO_HOLD_LIST,fast,func) & $(call ECO_HOLD_LIST,slow,shift) & $(call ECO_HOLD_LIST,slow,func) & \
-		  failed=0; for job in 1 2 3; do wait -n || failed=1; done; test $$failed = 0 || { tail $(ECO_HOLD)/*.log; false; }; } && \
+		{ $(call ECO_HOLD_LIST,fast,func) || { tail $(ECO_HOLD)/fast_func.log; false; }; } && \
+		{ $(call ECO_HOLD_LIST,fast,shift) & $(call ECO_HOLD_LIST,slow,shift) & \
+		  failed=0; for job in 1 2; do wait -n || failed=1; done; test $$failed = 0 || { tail $(ECO_HOLD)/*.log; false; }; } && \
+		{ $(call ECO_HOLD_LIST,slow,func,SETUP_FROM="$(ECO_HOLD_FILES)" SETUP_OUT=$(ECO_HOLD)/setup.txt) || \
+		  { tail $(ECO_HOLD)/slow_func.log; false; }; } && \
 		grep -h '^eco_hold_list' $(ECO_HOLD)/*.log && \
 		ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_4_eco.odb \
-			ECO_HOLD_LISTS="$(foreach c,fast slow,$(foreach m,shift func,$(c):$(ECO_HOLD)/$(c)_$(m).txt))" \
-			SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+			ECO_HOLD_LISTS="$(foreach c,fast slow,$(foreach m,func shift,$(c):$(ECO_HOLD)/$(c)_$(m).txt))" \
+			ECO_SETUP_LIST=$(ECO_HOLD)/setup.txt SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 			openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log)
 
 # ORFS's finish stage reads 5_route.odb, so the ECO's result takes its place

@@ -10,7 +10,7 @@ if {![file exists $::env(ECO_IN)]} {
 }
 
 # Edits
-set edits {slew_drivers scan_port_buffers scan_hold}
+set edits {slew_drivers scan_port_buffers input_hold}
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   set edits $::env(ECO_EDITS)
 }
@@ -18,7 +18,7 @@ if {$edits eq "none"} {
   set edits {}
 }
 foreach edit $edits {
-  if {$edit ni {slew_drivers lane_capture_delay scan_port_buffers scan_hold}} {
+  if {$edit ni {slew_drivers lane_capture_delay scan_port_buffers input_hold}} {
     error "eco: unknown edit $edit"
   }
 }
@@ -46,19 +46,26 @@ read_sdc constraints/shift.sdc
 # left free, as in the flow.
 unset_case_analysis [get_ports scan_en]
 
-# Scan inputs short of hold on the routed wires
+# Inputs short of hold on the routed wires
 # In run r07 sign-off found 35 scan inputs 18 ps short of hold at FF, each fed
 # straight from its chain neighbour's QN, while the flow's estimates, which the
-# tree's hold repair worked from, had them met (a chain's first flop, fed from its
-# scan_in port, is a scan input too). flow/eco_hold_list.tcl times the
-# extracted routed database one corner and mode a session, as sign-off does, and
-# lists each scan input under the margin with its slack. ECO_HOLD_LISTS names
-# those lists as corner:file; a pin's slack at a corner is its worst over the modes.
+# tree's hold repair worked from, had them met; in run r14 one SRAM write-data
+# input missed by 0.8 ps. flow/eco_hold_list.tcl times the extracted routed
+# database one corner and mode a session, as sign-off does, and lists each input
+# under the margin with its slack and kind (si or data). ECO_HOLD_LISTS names those
+# lists as corner:file; a pin's slack at a corner is its worst over the modes.
+# ECO_SETUP_LIST gives the functional setup slack at SS of each data input: one
+# with less than setup_floor gets no delay.
 set hold_margin 10.0
+set setup_floor 150.0
 set hold_slacks {}
-if {"scan_hold" in $edits} {
-  if {![info exists ::env(ECO_HOLD_LISTS)] || $::env(ECO_HOLD_LISTS) eq ""} {
-    error "eco: the scan_hold edit needs ECO_HOLD_LISTS"
+set hold_kinds {}
+set data_setup {}
+if {"input_hold" in $edits} {
+  foreach name {ECO_HOLD_LISTS ECO_SETUP_LIST} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "eco: the input_hold edit needs $name"
+    }
   }
   foreach entry $::env(ECO_HOLD_LISTS) {
     lassign [split $entry :] corner file
@@ -70,10 +77,11 @@ if {"scan_hold" in $edits} {
       if {[string trim $line] eq ""} {
         continue
       }
-      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]] || [lindex $line 2] ni {si data}} {
         error "eco: unreadable line in $file: $line"
       }
-      lassign $line pin slack
+      lassign $line pin slack kind
+      dict set hold_kinds $pin $kind
       set key [list $pin $corner]
       if {![dict exists $hold_slacks $key] || $slack < [dict get $hold_slacks $key]} {
         dict set hold_slacks $key $slack
@@ -81,19 +89,36 @@ if {"scan_hold" in $edits} {
     }
     close $stream
   }
+  set stream [open $::env(ECO_SETUP_LIST)]
+  foreach line [split [read $stream] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco: unreadable line in $::env(ECO_SETUP_LIST): $line"
+    }
+    dict set data_setup [lindex $line 0] [lindex $line 1]
+  }
+  close $stream
 }
 # the listed pins, each with its extracted slack at both corners (the margin where unlisted)
 set hold_pins {}
-dict for {key slack} $hold_slacks {
-  dict set hold_pins [lindex $key 0] {}
-}
-foreach pin [dict keys $hold_pins] {
+dict for {pin kind} $hold_kinds {
+  if {$kind eq "data"} {
+    if {![dict exists $data_setup $pin]} {
+      error "eco: no setup slack for the data input $pin"
+    }
+    if {[dict get $data_setup $pin] < $setup_floor} {
+      puts [format "ECO: hold at %s left: its setup slack at SS is %.1f ps" $pin [dict get $data_setup $pin]]
+      continue
+    }
+  }
   foreach corner {slow fast} {
     set key [list $pin $corner]
     dict set hold_pins $pin $corner [expr {[dict exists $hold_slacks $key] ? [dict get $hold_slacks $key] : $hold_margin}]
   }
 }
-puts "ECO: [dict size $hold_pins] scan inputs under $hold_margin ps of hold on the extracted wires"
+puts "ECO: [dict size $hold_pins] inputs under $hold_margin ps of hold on the extracted wires get delay cells"
 remove_fillers
 set_routing_layers -signal M2-M7
 set_routing_layers -clock M4-M7
@@ -190,11 +215,12 @@ if {"lane_capture_delay" in $edits} {
     $stages [worst_capture_hold $capture_pins fast] [worst_capture_hold $capture_pins slow]]
 }
 
-# Delay cells at the scan inputs
-# Each listed scan input gets the fewest and smallest delay cells, beside its flop,
-# that bring its extracted hold slack to the margin at both corners. The placement
+# Delay cells at the inputs short of hold
+# Each listed input gets the fewest and smallest delay cells, beside its pin, that
+# bring its extracted hold slack to the margin at both corners. The placement
 # estimate is not the routed one, so a chain is judged by what it adds to the
-# estimate's slack, on top of the extracted slack.
+# estimate's slack, on top of the extracted slack. A data input gets at most an
+# HB2xp67 (about 60 ps at SS), within its setup floor.
 proc hold_slack {pin corner} {
   set worst 1e9
   foreach path [find_timing_paths -path_delay min -to [get_pins $pin] -corner $corner] {
@@ -202,14 +228,23 @@ proc hold_slack {pin corner} {
   }
   return $worst
 }
-proc hold_chain {block flop} {
+# the odb terminal of a timer pin
+proc pin_iterm {block pin} {
+  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects [get_pins $pin]]]]]
+  set iterm [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]
+  if {$iterm eq "NULL"} {
+    error "eco: $pin is not in the database"
+  }
+  return $iterm
+}
+proc hold_chain {iterm} {
   set chain {}
-  set net [[$flop findITerm SI] getNet]
+  set net [$iterm getNet]
   while {1} {
     set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match eco_hold_* [[$iterm getInst] getName]]} {
-        set driver [$iterm getInst]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match eco_hold_* [[$other getInst] getName]]} {
+        set driver [$other getInst]
       }
     }
     if {$driver eq ""} {
@@ -225,6 +260,7 @@ if {[dict size $hold_pins] > 0} {
     {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
     {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   }
+  set data_options 3
   set estimate_before {}
   foreach pin [dict keys $hold_pins] {
     foreach corner {slow fast} {
@@ -234,19 +270,31 @@ if {[dict size $hold_pins] > 0} {
   set inserted 0
   set open [dict keys $hold_pins]
   set chosen {}
+  set index 0
   foreach option $hold_options {
+    set this_round {}
+    foreach pin $open {
+      if {[dict get $hold_kinds $pin] eq "si" || $index < $data_options} {
+        lappend this_round $pin
+      }
+    }
+    set open $this_round
+    incr index
     if {[llength $open] == 0} {
       break
     }
     foreach pin $open {
-      set flop [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects [get_pins $pin]]]]]
-      while {[llength [hold_chain $block $flop]] < [llength $option]} {
-        lassign [$flop getLocation] x y
+      set iterm [pin_iterm $block $pin]
+      while {[llength [hold_chain $iterm]] < [llength $option]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
         insert_buffer -buffer_cell [lindex $option 0] -load_pins [get_pins $pin] -buffer_name eco_hold_${inserted}_ \
           -net_name eco_hold_net_${inserted}_ -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         incr inserted
       }
-      foreach cell [hold_chain $block $flop] master $option {
+      foreach cell [hold_chain $iterm] master $option {
         $cell swapMaster [[ord::get_db] findMaster $master]
       }
       dict set chosen $pin $option
@@ -265,15 +313,15 @@ if {[dict size $hold_pins] > 0} {
     set open $still
   }
   dict for {pin option} $chosen {
-    puts [format "ECO: hold at %s: %.1f ps at FF and %.1f ps at SS extracted, %s added %.1f and %.1f ps in the estimate" $pin \
-      [dict get $hold_pins $pin fast] [dict get $hold_pins $pin slow] [join $option " and "] \
+    puts [format "ECO: hold at %s (%s): %.1f ps at FF and %.1f ps at SS extracted, %s added %.1f and %.1f ps in the estimate" \
+      $pin [dict get $hold_kinds $pin] [dict get $hold_pins $pin fast] [dict get $hold_pins $pin slow] [join $option " and "] \
       [expr {[hold_slack $pin fast] - [dict get $estimate_before $pin fast]}] \
       [expr {[hold_slack $pin slow] - [dict get $estimate_before $pin slow]}]]
   }
   foreach pin $open {
-    puts "ECO: hold at $pin still under the margin with the longest chain"
+    puts "ECO: hold at $pin still under the margin with the longest chain allowed"
   }
-  puts "ECO: $inserted delay cells at [dict size $hold_pins] scan inputs, [llength $open] still under the margin"
+  puts "ECO: $inserted delay cells at [dict size $hold_pins] inputs, [llength $open] still under the margin"
 }
 
 # Port buffers on the scan ports
