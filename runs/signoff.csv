@@ -1,22 +1,37 @@
 name,figure,value
+mrc,bench_ages_boundary_checks,216
 mrc,bench_contention_latency_max_cycles,7
 mrc,bench_cycles,21518
+mrc,bench_drift_held_maintenance_age_max_cycles,453
+mrc,bench_drift_held_maintenance_limit_cycles,760
+mrc,bench_drift_held_read_age_max_cycles,460
+mrc,bench_drift_held_read_limit_cycles,700
+mrc,bench_drift_held_write_age_max_cycles,458
+mrc,bench_drift_held_write_limit_cycles,730
+mrc,bench_drift_hold_end_max_cycles,169
+mrc,bench_drift_last_code_max_cycles,166
+mrc,bench_drift_prefetch_beats_after_read,153
+mrc,bench_drift_prefetch_beats_before_read,323
+mrc,bench_drift_prefetch_words_exact,1280
+mrc,bench_drift_prefetch_words_free_order,0
 mrc,bench_idle_window_end_ns,16479.4
 mrc,bench_idle_window_start_ns,879.375
 mrc,bench_intake_headers_per_kcycle,1000
+mrc,bench_reset_all_phase_points,24
+mrc,bench_reset_mon_phase_points,48
 mrc,bench_unheld_latency_max_cycles,7
 mrc,bench_workload_window_end_ns,26739.4
 mrc,bench_workload_window_start_ns,1739.38
-mrc,cell_area_um2,7889.91
-mrc,core_area_um2,20250.1
-mrc,die_area_um2,21469.4
+mrc,cell_area_um2,7517.96
+mrc,core_area_um2,20341.2
+mrc,die_area_um2,21561.4
 mrc,excepted_endpoints,564
 mrc,exceptions,13
-mrc,hold_slack_ns,-0.204402
+mrc,hold_slack_ns,0.007421
 mrc,max_delays_ns,1.25
 mrc,period_ns,1.25
-mrc,power_mw,34.4504
-mrc,setup_slack_ns,0.059141
-mrc,synth_cells,50136
-mrc,timed_endpoints,35142
-mrc,wire_length_um,294987
+mrc,power_mw,33.1144
+mrc,setup_slack_ns,0.049949
+mrc,synth_cells,50307
+mrc,timed_endpoints,35136
+mrc,wire_length_um,290607
