@@ -189,3 +189,43 @@ record beside this file.
      - 0
      -
      - ``r12_eco``
+   * - r14, clock tree
+     - b01d767
+     - clock tree, placement parasitics
+     - -7.2
+     - -55.2
+     - +14.8 SS, -13.4 FF
+     -
+     -
+     - 56,532 / 7,493 um2
+     - ``r14_slew_hold``
+   * - r14, global route
+     - b01d767
+     - global route
+     - +22.5
+     - 0
+     - +22.3 SS, +3.1 FF
+     - 0
+     -
+     - 56,818 / 7,514 um2
+     - ``r14_slew_hold``
+   * - r14, routed, scan-input ECO
+     - b01d767
+     - GDS, whole sign-off (FAIL: one hold miss of 0.8 ps at FF)
+     - +49.2 (sign-off)
+     - 0
+     - +23.2 SS, -0.8 FF (sign-off)
+     - 0
+     - 0
+     - 56,846 / 7,516 um2
+     - ``r14_slew_hold``
+   * - r15, r14's route with the input ECO
+     - 90e4b65
+     - GDS, whole sign-off and release (SIGNOFF PASS)
+     - +49.9 (sign-off)
+     - 0
+     - +23.2 SS, +7.4 FF (sign-off)
+     - 0
+     - 0
+     - 56,869 / 7,518 um2
+     - ``r14_slew_hold``

@@ -11,7 +11,7 @@ rank's requests meanwhile. It is one flat level, `mrc`, in ASAP7 at an
 
 ![Floorplan of mrc: the hold ring pairs across the middle, the trim tables in a column at the east edge, cells coloured by unit, ports by edge](doc/floorplan.png)
 
-The picture is the routed database of run r07, drawn by `make pictures`,
+The picture is the routed database of run r15, drawn by `make pictures`,
 which also writes [doc/clock_top.png](doc/clock_top.png) (the core_clk tree
 from the pin to the first clock gates) and [doc/layout.png](doc/layout.png)
 (the routed GDS, M4 to M7). Cells that synthesis left unnamed take the unit
@@ -19,52 +19,58 @@ of the named cells on their nets.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. The
-routed, extracted design of run r07 (flow of commit f1a5d80, RTL of 6bb0b16)
-went through a whole `signoff run` in both modes at SS, TT and FF: 23
-checks pass, among them drc, lvs, routing, power, ir, gatesim, equiv, bench,
-coverage, mutants and sdc. The `rtl` comparison, slew, the port buffers and
-the lane capture hold in shift, which failed in r06, now pass, and crossings
-passes with the configuration of commit e9fc64f. What stays open is listed
-in [signoff/pending](signoff/pending): hold on 35 ring scan inputs at FF and
-15 at TT, clock slew at the leaf gates that drive their registers directly,
-and the idle ratio. The figures below come from run r07 unless the row names
-another run.
+**Release 1.0**, at commit 90e4b65 (the flow and RTL that built the release
+database; later commits hold its records and documents only). The routed,
+extracted design of run r15 (tree and route of run r14, ECO of 90e4b65, RTL
+of 6bb0b16) went through a whole `signoff run` in both modes at SS, TT and
+FF, with `--record` and with `--release`; both ended:
+
+```
+SIGNOFF PASS mrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+One own target stays open, listed in [signoff/pending](signoff/pending):
+the idle ratio, 27.9% against 15% after three attempts. Sign-off does not
+judge it. The figures below come from run r15 unless the row names another
+run; the hand-off views in `build/handoff` (`make handoff`) are written from
+the same database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in func and shift | WNS >= 0 at SS, TT, FF | +68.3 ps SS (sign-off) | r07, f1a5d80 |
-| Hold in func and shift | >= 0 | +5.7 ps SS; -9.2 ps TT on 15 and -18.1 ps FF on 35 ring scan inputs (miss) | r07, f1a5d80 |
-| Lane capture hold in shift | >= 0 | passes at every corner (r06: -204.4 ps) | r07, f1a5d80 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | pass (r06: two pins over, 12 ports unbuffered) | r07, f1a5d80 |
-| Clock slew at register pins | 60 ps | 111.3 ps at TT on 598 of 7,929 pins (miss) | r07, f1a5d80 |
-| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r07, f1a5d80 |
-| Final netlist against synthesized netlist (equiv) | proved | proved | r07, f1a5d80 |
-| Final netlist against the RTL (rtl) | proved | every register paired; 4 of 26,006 points rest on random cycles | r07, f1a5d80 |
-| Clock-domain crossings | listed and structured | pass | r07 database, e9fc64f |
-| Bench on both netlists (gatesim) | pass | pass | r07, f1a5d80 |
-| Static IR drop per rail, bumps as feed points | 3% | 1.37% (9.6 mV) | r07, f1a5d80 |
-| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, r07 |
-| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, r07 |
-| Oldest held request, drift injection at the slowest ready | 700, 730, 760 cycles | 460, 458, 453 | bench `drift`, r08 |
-| Hold start and last code inside each rank's refresh | 236 cycles | hold ends by 169, last code by 166 | bench `drift`, r08 |
-| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, r07 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r07 |
-| Cells (estimate 50,000) | nearest 50,000 | 50,307 synthesized, 57,000 placed | r07 |
-| Die area | at most 21,600 um2 | 21,561 um2 | r07 |
-| core_clk insertion at SS | 350 ps | 324.3 ps | r07, routed, `make clock-figures` |
-| core_clk skew at SS | 80 ps | 54.7 ps | r07, routed, `make clock-figures` |
-| Unit gate clock-gating setup at SS | >= 0 | +309.9 ps | r07, routed, stage figures |
-| upd_clk insertion to its pins | 420 ps | 389 to 392 ps | r07, routed |
-| Monitor lane capture skew | 60 ps | 4.5 to 17.0 ps | r07, routed |
-| Update lane pin skew | 80 ps | 8.3 to 18.9 ps | r07, routed |
-| Idle standard-cell power against full load | <= 15% | 28.0% (2.409 against 8.612 mW, TT, miss) | r07, sign-off's power check |
-| Flops behind clock gates | >= 90% | 94.3% (final netlist) | r07 |
-| SLVT share of instances | <= 32% | 13.1% (final netlist) | r07 |
-| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r07 |
-| No control output unknown after reset (four-state) | 0 | 0 | r07 |
-| Outputs differing after reset from random starts (two-state) | 0 | 0 of 7 runs | `make two-state-reset`, r08 |
-| Utilization at floorplan | 52% | 52.3%; 55.2% routed | p1, r07 |
+| Setup in func and shift | WNS >= 0 at SS, TT, FF | +49.9 ps SS (sign-off) | r15, 90e4b65 |
+| Hold in func and shift | >= 0 | +23.2 ps SS, +15.2 ps TT, +7.4 ps FF (sign-off; r07: -18.1 ps FF) | r15, 90e4b65 |
+| Lane capture hold in shift | >= 0 | 15.3 to 60.2 ps at every corner (lane report; r06: -204.4 ps) | r15, 90e4b65 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | r15, 90e4b65 |
+| Clock slew at register pins | 60 ps | 54.3 ps at TT, 0 of 7,929 pins over (r07: 111.3 ps) | r15, 90e4b65 |
+| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r15, 90e4b65 |
+| Final netlist against synthesized netlist (equiv) | proved | proved | r15, 90e4b65 |
+| Final netlist against the RTL (rtl) | proved | 8,071 of 8,075 registers' next states proved, 0 differences in 64 random runs | r15, 90e4b65 |
+| Clock-domain crossings | listed and structured | pass | r15, 90e4b65 |
+| Bench on both netlists (gatesim) | pass | pass | r15, 90e4b65 |
+| Static IR drop per rail, bumps as feed points | 3% | 1.375% (9.6 mV) | r15, 90e4b65 |
+| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, r15 |
+| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, r15 |
+| Oldest held request, drift injection at the slowest ready | 700, 730, 760 cycles | 460, 458, 453 | bench `drift`, r15 |
+| Hold start and last code inside each rank's refresh | 236 cycles | hold ends by 169, last code by 166 | bench `drift`, r15 |
+| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, r15 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r15 |
+| Cells (estimate 50,000) | nearest 50,000 | 50,307 synthesized, 56,869 placed | r15 |
+| Die area | at most 21,600 um2 | 21,561 um2 | r15 |
+| core_clk insertion at SS | 350 ps | 316.4 ps | r15, routed, `make clock-figures` |
+| core_clk skew at SS | 80 ps | 42.0 ps | r15, routed, `make clock-figures` |
+| Unit gate clock-gating setup at SS | >= 0 | +307.3 ps | r15, routed, stage figures |
+| upd_clk insertion to its pins | 420 ps | 370.4 to 371.6 ps | r15, routed |
+| Monitor lane capture skew | 60 ps | 5.0 to 14.6 ps | r15, routed |
+| Update lane pin skew | 80 ps | 9.0 to 14.8 ps | r15, routed |
+| Idle standard-cell power against full load | <= 15% | 27.9% (2.416 against 8.649 mW, TT, miss) | r15, sign-off's power check |
+| Flops behind clock gates | >= 90% | 94.3% (final netlist) | r15 |
+| SLVT share of instances | <= 32% | 13.25% (final netlist) | r15 |
+| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r15 |
+| No control output unknown after reset (four-state) | 0 | 0 | r15 |
+| Outputs differing after reset from random starts (two-state) | 0 | 0 of 8 runs | `make two-state-reset`, r15 |
+| Hand-off models against the block | within 15 ps, every port | 1,063 and 1,076 values, worst 2.1 ps | `make handoff-check`, r15 |
+| Utilization at floorplan | 52% | 52.3%; 55.7% routed | p1, r15 |
 
 Setup and hold are sign-off's figures (extracted parasitics, 5% OCV). The
 SRAM timing rests on derived slow and fast views, so every figure that
@@ -92,38 +98,50 @@ comparison with the RTL pairs on.
 ## Clock tree
 
 The tree builder builds the core_clk tree, and the repair hook then
-restructures it (run r07): root buffers beside the pin, the builder's dummy
-loads and single-load buffers out, leaf gates of up to 72 registers driving
-them directly, padding off the latest path, and small buffers at the top of
-each early branch. Each monitor lane's 17 capture flops hang on one buffer at
+restructures it: root buffers beside the pin, the builder's dummy loads and
+single-load buffers out, leaf gates of up to 72 registers driving them
+directly, padding off the latest path, and small buffers at the top of each
+early branch (run r07). Since run r14 a leaf gate with more than 40
+registers is cloned, each copy driving at most 36 of them, the padding
+buffers are sized to their loads, and the nets that reach registers carry no
+non-default rule: in r07 a gate on 64 registers put up to 111 ps of slew on
+their clock pins, and the wide spacing of those nets made detailed routing
+take 2 h 9 min. Each monitor lane's 17 capture flops hang on one buffer at
 their pins, and each capture input passes the same delay cells for hold in
 shift. [doc/clock_top.png](doc/clock_top.png) shows the tree's top, and
 [runs/r07_closure.rst](runs/r07_closure.rst) reads its latest path stage by
 stage.
 
-
 ## The ECO
 
 `flow/eco.tcl` is the scripted last stage before GDS: `make final` takes its
 database (`5_4_eco.odb`). Its edits are a list (`ECO_EDITS`): drivers sized up
-for slew, buffers on scan ports without one, and a delay chain ahead of the
-lane capture flops, which is kept but no longer used. Run r12 found why the
-r06 ECO did not converge: the router checked the wires that it read back
-against the clock nets' non-default rules. The ECO lifts those rules on nets
-that keep their wires and restores them, and with no edit it reproduces the
-routed database with 0 violations. Run r07's database was written before
-this stage joined the chain, so it did not pass through it.
+for slew, buffers on scan ports without one, delay cells at scan inputs short
+of hold, and a delay chain ahead of the lane capture flops, which is kept but
+no longer used. The scan inputs are listed by `flow/eco_hold_list.tcl` from
+the extracted routed wires, one corner and mode a session as sign-off times
+them: with both corners loaded in one session, the fast corner's hold read
++10.0 ps where sign-off read -18.1 ps (r07's database, run r14). Run r12
+found why the r06 ECO did not converge: the router checked the wires that it
+read back against the clock nets' non-default rules. The ECO lifts those
+rules on nets that keep their wires and restores them, and with no edit it
+reproduces the routed database with 0 violations.
 
 ## Known weaknesses
 
-- Hold misses by up to 18.1 ps at FF on 35 scan inputs between neighbouring
-  ring flops, and 598 register clock pins see up to 111 ps of clock slew
-  (limit 60 ps). Both come from the leaf gates that drive up to 72
-  registers directly (r07). The same leaf nets carry the clock rule's double
-  spacing, which made detailed routing take 2 h 9 min.
-- The idle ratio is 28.0% against 15% after three attempts (r06 29.3%, the
-  r06 tree with smaller padding 25.6%, r07 28.0%). In idle the clock tree
-  above the unit gates and the ungated core_clk flops take about 1.5 mW.
+- The idle ratio is 27.9% against 15% after three attempts (r06 29.3%, the
+  r06 tree with smaller padding 25.6%, r07 28.0%; r15 27.9%). In idle the
+  clock tree above the unit gates and the ungated core_clk flops take about
+  1.5 mW.
+- Hold at FF is met by 7.4 ps (lane 2, capture flop to gated FIFO). Flat
+  timing at a top can read hold inside a block a few picoseconds worse than
+  the block alone, so a top should time the block flat once.
+- The last hold misses are mended by the ECO (r15: 51 delay cells) rather
+  than by the flow's repair, which works from placement and global-route
+  estimates with both corners in one session; on r07's routed wires such a
+  session read the FF hold 28 ps better than sign-off did.
+  The ECO leaves inputs fed from ports (47 under 8 ps at FF in r15, all met
+  in sign-off) to the port budgets.
 - The tree's upper levels are the builder's. A designed trunk with a hub and
   taps put the registers 30 ps later than the builder's levels and was
   dropped (r07).
@@ -136,12 +154,11 @@ this stage joined the chain, so it did not pass through it.
   judges defer decisions with the loose bounds, not the exact cycle.
 - The two-state reset check draws random states at power-up only.
 - The scan simulation checks shift only, not capture or fault coverage.
-- The hand-off views, their model checks and the lane report in `doc/` are
-  from run r06 (r13), not yet from r07. The models carry no on-chip
-  variation, and their update-lane arcs are derived from the block's own
-  timing (r13). The PHY slice's outline is a placeholder.
-- The flow's own hold view at FF (-18.1 ps) is read with both corners
-  loaded; sign-off times one corner at a time.
+- The hand-off models carry no on-chip variation, and their update-lane arcs
+  are derived from the block's own timing (r13). The PHY slice's outline is
+  a placeholder.
+- The SRAM timing rests on derived slow and fast views, so every figure that
+  involves a macro is an estimate.
 - Idle power leaves out glitches, as sign-off's power check states.
 
 ## Repository
