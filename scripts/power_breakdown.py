@@ -82,7 +82,10 @@ def read_table(path):
                 values = [float(value) for value in fields[2:]]
             except ValueError:
                 raise CannotRun(f"{path}:{number}: cannot read {fields[2:]}")
-            if any(math.isnan(value) or value < 0.0 for value in values):
+            # Liberty's internal power tables may dip below zero (run r15: -1.5e-15 W on
+            # an AND2 with no switching), so only switching, leakage and the total must
+            # not be negative
+            if any(math.isnan(value) for value in values) or any(value < 0.0 for value in values[1:]):
                 raise CannotRun(f"{path}:{number}: power of {name} is negative or not a number")
             if abs(sum(values[:3]) - values[3]) > 1e-6 * max(values[3], 1e-12) + 1e-15:
                 raise CannotRun(f"{path}:{number}: the parts of {name} do not add up to its total")

@@ -215,10 +215,31 @@ SDC of each mode and a manifest), checks the models against the block
 (`make handoff-lanes`), writes the lane report (`make lane-report`), runs
 the own target scripts on the final database (four-state, two-state reset,
 gated flops, SLVT share, scan shift, clock figures, idle power and its
-breakdown, each with its bad input), and then the whole `signoff run`. It takes about four hours on 8 threads and is
+breakdown, each with its bad input), and then the whole `signoff run`. It takes about three hours on 8 threads and is
 not part of CI. It ends with a list of what failed, and exits 1 until the
-design is signed off. `make bumps` regenerates the IR drop's feed points in
+design is signed off and every own target is met; at release 1.0 that leaves idle-power. `make bumps` regenerates the IR drop's feed points in
 `signoff/mrc_bumps.toml` from the final database.
+
+A clean clone of b01d767, updated to 90e4b65 before its routing stage (the
+stages up to the clock tree have the same inputs at both commits), ran
+`make signoff` on 8 threads in about three hours. It rebuilt the release
+database bit for bit (6_final.odb sha256 78e5ad887b258ae0, as in
+`build/handoff/MANIFEST.txt`; the GDS stream differs in its checksum only),
+the same pictures, and hand-off models that agree with the block. Its list
+of what failed:
+
+```
+signoff: SIGNOFF FAIL mrc (not signed off): 25 passed; failed: slack, clocks, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+signoff: failed: idle-power power-breakdown signoff-command
+```
+
+slack and clocks failed only on the three pending rows that 908137b removed
+once nothing failed under them, and record on the figures of
+`runs/signoff.csv` that 908137b rewrote; idle-power fails on the open ratio
+(27.9%); power-breakdown stopped on an instance whose internal power is
+-1.5e-15 W, which the script refused as negative and now accepts (internal
+power only). `lock` is not applicable in a clone outside the project's
+workspace.
 
 `build/` holds every result and is never committed.
 
