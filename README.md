@@ -234,8 +234,9 @@ signoff: failed: idle-power power-breakdown signoff-command
 ```
 
 slack and clocks failed only on the three pending rows that 908137b removed
-once nothing failed under them, and record on the figures of
-`runs/signoff.csv` that 908137b rewrote; idle-power fails on the open ratio
+once nothing failed under them, and record because the
+`runs/signoff.csv` of 90e4b65 still held the figures of run r06 (hold
+-204.4 ps among them), which the record run of r15 rewrote in 908137b; idle-power fails on the open ratio
 (27.9%); power-breakdown stopped on an instance whose internal power is
 -1.5e-15 W, which the script refused as negative and now accepts (internal
 power only). `lock` is not applicable in a clone outside the project's
