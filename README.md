@@ -240,7 +240,9 @@ once nothing failed under them, and record because the
 (27.9%); power-breakdown stopped on an instance whose internal power is
 -1.5e-15 W, which the script refused as negative and now accepts (internal
 power only). `lock` is not applicable in a clone outside the project's
-workspace.
+workspace. Pulled to bc49e2d, the same clone's `signoff run signoff/mrc.toml`
+on that database ended `SIGNOFF PASS mrc: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults`.
 
 `build/` holds every result and is never committed.
 
