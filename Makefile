@@ -51,15 +51,16 @@ FLOORPLAN_INPUTS := flow/geometry.tcl flow/scan_swap.tcl flow/pins.tcl flow/macr
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS       := flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
 ROUTE_INPUTS     := flow/check_global_route.tcl
-FINAL_INPUTS     := flow/final_rc.tcl
+FINAL_INPUTS     := flow/final_rc.tcl scripts/gds_fixed_time.py
 
 # Content stamps
-# A stage runs again only when the hash of its inputs, the previous stage's stamp and
-# the make settings differs from its stamp, whatever the files' dates.
+# A stage runs again only when the hash of its inputs' contents, the previous stage's
+# stamp and the make settings differs from its stamp, whatever the files' dates or
+# the checkout's folder.
 # $(1) stage, $(2) inputs, $(3) output that must exist, $(4) recipe
 define staged
 	@mkdir -p $(STAMPS)
-	@hash=$$( { echo "$(NUM_SEQ) $(DONT_USE)"; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { echo "$(NUM_SEQ) $(DONT_USE)"; sha256sum $(2) | cut -c1-64; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
@@ -132,8 +133,21 @@ eco: route
 # ORFS's finish stage reads 5_route.odb, so the ECO's result takes its place
 final: eco
 	$(call staged,final,$(FINAL_INPUTS) $(STAMPS)/eco,$(RESULTS)/6_final.gds,\
-		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && $(ORFS) do-finish do-gds && $(MAKE) --no-print-directory stage-figures STAGE=6_final)
+		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && $(ORFS) do-finish do-gds && \
+		$(PYTHON) scripts/gds_fixed_time.py $(RESULTS)/6_final.gds && $(MAKE) --no-print-directory stage-figures STAGE=6_final)
 	$(MAKE) --no-print-directory pictures
+
+# The stream writer stamps the time of writing, so two builds of one database gave two
+# files. The stamps are set to one date; the fixer must refuse a stream that was cut off.
+.PHONY: gds-time-fails
+gds-time-fails:
+	@mkdir -p $(BUILD)/checks
+	@head -c 4000 $(RESULTS)/6_final.gds > $(BUILD)/checks/gds_cut_off.gds
+	@$(PYTHON) scripts/gds_fixed_time.py $(BUILD)/checks/gds_cut_off.gds > $(BUILD)/checks/gds_cut_off.log 2>&1; status=$$?; \
+	cat $(BUILD)/checks/gds_cut_off.log; \
+	if [ $$status -ne 0 ] && grep -q 'does not fit the stream\|record header cut off\|no ENDLIB record' $(BUILD)/checks/gds_cut_off.log; then \
+		echo "gds-time-fails: the stream that was cut off was refused"; \
+	else echo "gds-time-fails: expected a refusal of the cut-off stream, got status $$status"; exit 1; fi
 
 # Timing at SS and FF, area and routing figures of one stage's database
 stage-figures:
@@ -292,7 +306,7 @@ signoff: final
 	done; \
 	for target in four-state four-state-fails two-state-reset two-state-reset-fails gated-flops gated-flops-fails vt-share vt-share-fails \
 			scan-shift scan-shift-fails clock-figures clock-figures-fails idle-power idle-power-fails \
-			power-breakdown power-breakdown-fails; do \
+			power-breakdown power-breakdown-fails gds-time-fails; do \
 		$(MAKE) --no-print-directory $$target SCAN_ODB=$(RESULTS)/6_final.odb NETLIST=$(BUILD)/handoff/mrc.v \
 			|| failed="$$failed $$target"; \
 	done; \

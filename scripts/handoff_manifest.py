@@ -86,7 +86,9 @@ def main():
              "Each file below comes from the database, the GDS or the repository's constraints",
              "at the commit above. The Liberty models are written one corner and mode to a",
              "session, without the ports' driving cell, and their update lane arcs are derived",
-             "by scripts/handoff_model_arcs.py (see the comment in each model).",
+             "by scripts/handoff_model_arcs.py (see the comment in each model). The GDS's",
+             "library and structure time stamps are set to 2000-01-01 by scripts/gds_fixed_time.py,",
+             "so two builds of one database give the same file.",
              ""]
     widths = [max(len(row[column]) for row in rows + [("File", "Kind", "Mode, corner", "Source", "Bytes", "sha256")])
               for column in range(6)]
