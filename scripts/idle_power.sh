@@ -13,12 +13,14 @@ cannot_run() {
 results=build/flow/results/asap7/mrc/base
 build=build/power
 reports=""
+stage=6_final
 jobs=2
 while [ $# -gt 0 ]; do
   case $1 in
     --results) [ $# -ge 2 ] || cannot_run "--results needs a folder"; results=$2; shift 2 ;;
     --build) [ $# -ge 2 ] || cannot_run "--build needs a folder"; build=$2; shift 2 ;;
     --reports) [ $# -ge 2 ] || cannot_run "--reports needs a folder"; reports=$2; shift 2 ;;
+    --stage) [ $# -ge 2 ] || cannot_run "--stage needs a database name"; stage=$2; shift 2 ;;
     -j) [ $# -ge 2 ] || cannot_run "-j needs a number"; jobs=$2; shift 2 ;;
     *) cannot_run "unknown argument $1" ;;
   esac
@@ -35,7 +37,7 @@ if [ -n "$reports" ]; then
 fi
 
 command -v signoff >/dev/null || cannot_run "signoff is not on PATH"
-for file in 6_final.odb 1_2_yosys.v; do
+for file in $stage.odb 1_2_yosys.v; do
   [ -f "$results/$file" ] || cannot_run "$results/$file is missing"
 done
 rm -rf "$build"
@@ -45,7 +47,7 @@ mkdir -p "$build" || cannot_run "cannot create $build"
 # each verdict from its report.
 for run in idle workload; do
   start=$(date +%s)
-  signoff run signoff/mrc_power.toml -D run=$run -D results="$results" --only power -j "$jobs" \
+  signoff run signoff/mrc_power.toml -D run=$run -D results="$results" -D stage=$stage --only power -j "$jobs" \
     --out "$build/$run" > "$build/$run.log" 2>&1
   status=$?
   [ -f "$build/$run/report.json" ] \

@@ -5,13 +5,16 @@ include = ["signoff/mrc.limits.toml", "signoff/mrc_bumps.toml", "signoff/mrc_com
 design = "design.json"
 patience = 4
 
+# A clock-tree database can be judged before routing (-D stage=4_cts). Its wires
+# are not drawn yet, so its figures leave out most wire load.
 [vars]
 run = "idle"
 results = "build/flow/results/asap7/mrc/base"
+stage = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
+odb = "$results/$stage.odb"
 
 # Window between the FIGURE lines that the bench prints for the run
 [power]
