@@ -210,3 +210,87 @@ bench, and reasoned through the scan and timing cases without simulating them.
      - none
      - Every new gate takes ``scan_en``; reasoned, not simulated.
      - scan shift simulation of the routed database
+
+Review of the standby power revision
+------------------------------------
+
+Release 1.1 moves the unit gates to the root of the core_clk tree, shares one
+ring cycle count among the rings, puts the ports' notice flags behind the port
+gate and opens the notice slot gate only on a post. The plan was reviewed from
+the requirements and the specification alone before the RTL changed. The
+reviewer worked the first header after a long standby, a drift flag and a
+refresh edge in the cycle in which the gates open, each reset with the gates
+closed, scan shift and hold at FF through the RTL, and ran a unit bench of the
+release port in lock step with the 1.0 port (1.2 million cycles over three
+seeds, random resets and posts, no mismatch; a copy without ``notice_post`` in
+the port gate's enable gave 55,840 mismatches and a slot gate opened on the
+post alone 21,245).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan clocked the divider from a branch about 225 ps after the pin.
+       The divider, its buffer and the upd_clk tree take about 360 ps at SS
+       (r15 measured 370.4 to 371.6 ps from the pin's own net), so upd_clk
+       would reach its pins at about 585 ps against the 420 ps limit.
+     - medium
+     - The divider stays on the pin's own net, ahead of the standby branch's
+       delay.
+     - upd_clk insertion in ``make clock-figures`` on the 1.1 tree; lane
+       timing report
+   * - H2
+     - The plan gave no standby figure. With 171 core_clk flops left on the
+       free clock (42 at the root, 129 spread from the north middle to the
+       east column), the estimate from the r09 breakdown and the r15 totals
+       is 15.5% to 20%.
+     - high
+     - A trial tree with the root cluster was built on the 1.0 netlist and
+       measured before the layout of 1.1. The standby branch gets the
+       smallest cells. The run record gives the budget by group.
+     - idle power of the trial and 1.1 clock-tree databases, and of the
+       routed 1.1 database, with the breakdown by group
+   * - H3
+     - The standby branch cannot take all its delay at its top. Its leaves
+       range from the root to the north middle, about 140 um away, so one
+       delay at the top leaves the root leaves 120 to 150 ps ahead of the far
+       ones, against the 80 ps skew limit.
+     - medium
+     - The balancing step pads each early branch at its own top, from the
+       root down, so the root cluster and the east column get delay cells
+       of their own.
+     - core_clk skew and insertion in ``make clock-figures``
+   * - H4
+     - The enable budget of 950 ps left out the setup uncertainty, OCV, the
+       flop's clock-to-output time and the latest launch. Recomputed it is
+       about 830 ps, and the far units are about 200 to 220 um from the
+       root along the wires.
+     - low
+     - The budget is corrected. The worst enable slack of the root gates is
+       reported at each stage.
+     - clock-gating setup in the stage figures; sign-off setup at SS
+   * - H5
+     - The same-cycle terms were listed incompletely. ``notice_post`` comes
+       from the sequencers, not the trackers; the registered core reset
+       reaches every root gate and the monitor reset both tracker gates in
+       the same cycle; the slot gate's enable also reads
+       ``notice_slot_free`` at the port.
+     - low
+     - These terms are timed into the root gates like the others.
+     - clock-gating setup and hold in sign-off, both modes
+   * - H6
+     - The three RTL changes against 1.0 in every cycle: the shared count
+       in the G1 example, every cycle in which a notice flag can change,
+       and the slot's load condition.
+     - none
+     - Each is exact. The G1 example comes out unchanged (bound 727), a
+       waiting notice keeps ``port_open`` high, and the slot loads on a
+       post into a free slot or in reset in both.
+     - ``make lockstep`` (the 1.0 and 1.1 blocks side by side, every output
+       compared in every cycle); locked bench, coverage and mutants

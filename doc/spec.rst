@@ -156,8 +156,9 @@ Class ages
 The defer check needs an upper bound on the age of the oldest held request
 of each class, and a timestamp per SRAM word would cost 16 bits of every
 word. Instead each ring keeps, for each class, eight counters, one for each
-of the last eight epochs of 64 cycles. A free-running 9-bit cycle counter
-gives the epoch (bits 8 to 6) and the phase within it (bits 5 to 0). An entry
+of the last eight epochs of 64 cycles. One free-running 9-bit cycle counter,
+cleared by the core reset and shared by the eight rings, gives the epoch
+(bits 8 to 6) and the phase within it (bits 5 to 0). An entry
 that enters the ring increments the counter of its class and the current
 epoch. Because the ring is a FIFO, an entry of a class that leaves always
 belongs to that class's oldest non-empty epoch, so that counter is

@@ -171,6 +171,18 @@ module mrc
     end
   end
 
+  // Ring cycle count
+  // One free-running count serves all eight rings. Each ring used to keep its own,
+  // with the same reset and a step every cycle, so every copy held this value.
+  // It sits beside the root gates on the standby branch of the clock tree.
+  logic [8:0] ring_cycle;
+
+  always_ff @(posedge core_clk)
+    if (rst)
+      ring_cycle <= '0;
+    else
+      ring_cycle <= ring_cycle + 9'd1;
+
   for (genvar ring = 0; ring < 8; ring++) begin : g_ring
     localparam int SUB  = ring / 2;
     localparam int RANK = ring % 2;
@@ -181,6 +193,7 @@ module mrc
       .clk           (core_clk),
       .rst           (rst),
       .scan_en       (scan_en),
+      .cycle         (ring_cycle),
       .in_valid      (dist_valid[SUB] && dist_rank[SUB] == 1'(RANK)),
       .in_class      (dist_class[SUB*2 +: 2]),
       .in_data       (dist_data[SUB*64 +: 64]),

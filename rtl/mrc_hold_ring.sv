@@ -9,6 +9,7 @@ module mrc_hold_ring
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic [8:0]  cycle,
   input  logic        in_valid,
   input  logic [1:0]  in_class,
   input  logic [63:0] in_data,
@@ -40,19 +41,11 @@ module mrc_hold_ring
     .gated_clk   (ring_clk)
   );
 
-  // Cycle counter
-  // Free-running and ungated, so that epochs advance while the ring is idle.
-  logic [8:0] cycle;
+  // Epoch and phase of the shared cycle count
   logic [2:0] epoch;
   logic [5:0] phase;
   logic       rollover;
   logic [2:0] next_epoch;
-
-  always_ff @(posedge clk)
-    if (rst)
-      cycle <= '0;
-    else
-      cycle <= cycle + 9'd1;
 
   assign epoch      = cycle[8:6];
   assign phase      = cycle[5:0];

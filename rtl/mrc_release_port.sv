@@ -36,8 +36,8 @@ module mrc_release_port
   logic [63:0] chosen_data;
 
   // Unit clock gate
-  // The ring heads come from flops of the rings, so they open the gate in the
-  // cycle in which they appear.
+  // The ring heads and a posted notice open the gate in the cycle in which they
+  // appear, so the notice flags can sit behind it.
   logic port_open;
   logic port_clk;
 
@@ -49,7 +49,7 @@ module mrc_release_port
 
   mrc_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (port_open | ring0_valid | ring1_valid | rst),
+    .enable      (port_open | ring0_valid | ring1_valid | notice_post | rst),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -96,12 +96,12 @@ module mrc_release_port
       last_ring1 <= choose_ring1;
 
   // Notice slot
-  // The slot flags stay on the free-running clock because a post can arrive while
-  // the unit gate is closed.
+  // A waiting notice keeps port_open high, so the flags change only at edges at
+  // which the gate is open.
   logic       slot_clk;
   logic [4:0] notice_wait;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge port_clk)
     if (rst) begin
       notice_valid     <= 1'b0;
       notice_slot_free <= 1'b1;
@@ -113,9 +113,10 @@ module mrc_release_port
       notice_slot_free <= 1'b1;
     end
 
+  // The slot loads only on a post into a free slot, so its gate stays closed in standby
   mrc_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (notice_slot_free | rst),
+    .enable      ((notice_post && notice_slot_free) | rst),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
