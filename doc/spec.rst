@@ -584,34 +584,80 @@ Clock gating
 ------------
 
 The idle limit (standard-cell power with no traffic at most 15% of the power
-at full load) puts the clock gates near the root of the tree. There is one
-unit-level gate for each intake stage group, ring, release port, tracker,
-sequencer, update lane and SRAM clock pin. Such a gate sees a clock about
-250 ps earlier than the flops that drive its enable, so each enable comes
-straight from a flop computed a cycle ahead. Leaf gates below them, inferred
-in synthesis from register enables, serve register groups. The test enable
-of every gate is ``scan_en``.
+at full load) puts the clock gates at the root of the tree. There is one
+unit-level gate for each intake stage group, ring, release port, notice slot,
+tracker, tracker notice group, sequencer, update lane and SRAM clock pin, 57
+in all. They stand in rows within about 20 um of the core_clk pin, between
+trim tables 1 and 2, and each drives its own subtree to its unit, up to about
+200 um away. With a gate closed, nothing below it toggles. Leaf gates below
+them, inferred in synthesis from register enables, serve register groups. The
+test enable of every gate is ``scan_en``.
 
-Two gates open on pulses that no flop predicts a cycle ahead, so their
-enables take the pulse flops directly. The tracker's notice gate
-serves the discard windows, drift flags and notice counters, and opens on a
-sequencer pulse, a fetched beat, a drift check or a drop count that moves
-(one compare of the synchronized count with its last value). The scheduler's
-interval prescaler keeps only its two low bits and a flag of their last count
-on the free clock, and the flag opens the gate of the upper eight bits once
-in four cycles.
+A root gate sees core_clk about 30 to 60 ps after the pin, while the flops
+that launch its enable see about 300 ps. At SS that leaves an enable about
+830 ps of the 1.25 ns period, after the setup uncertainty, OCV, the flop's
+clock-to-output time and the gate's setup. That is enough for terms that come
+from a unit in the same cycle, so no enable was moved to a flop a cycle ahead,
+which would lose the first header after standby. The enables are:
 
-The capture flops, synchronizers, reset synchronizers and registered resets,
-the divider, the rings' cycle counters (the defer check's exact timing counts
-every cycle from reset) and the gate enable flops stay ungated. So do a few registers
-that take pulses which no flop predicts a cycle ahead (the refresh edges,
-due flags and rotation of the scheduler, the idle flags of the sequencers and
-the notice slots of the ports) and
-the falling-edge update lane registers, because the kit has no gate for a
-falling edge. A register whose synchronous reset overrides its enable also
-keeps its clock, because a gated clock would stop the reset. In the first
-synthesis 92.4% of the flops were behind gates. The README gives the share of
-the current synthesis.
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Enable
+     - Terms of the same cycle
+   * - intake decode, 4 distribution
+     - a flop loaded from the acceptance or the input valid, or the reset
+     - reset
+   * - 8 rings, 8 ring SRAM write
+     - ``ring_open`` (entries held or arriving), ``in_valid``, reset
+     - the distribution register's valid and rank compare
+   * - 8 ring SRAM read
+     - ``read_open``, a flop behind the ring gate
+     - none
+   * - 4 ports
+     - ``port_open``, either ring head, ``notice_post``, reset
+     - ring heads, the sequencers' notice post
+   * - 4 notice slots
+     - ``notice_post`` into a free slot, or reset
+     - notice post, the slot's free flag
+   * - 4 trackers, 4 tracker notice groups
+     - the unit enable flop and the core or monitor reset; the notice group
+       on six pulses and the drop count compare
+     - resets, pulses, drop count compare
+   * - 4 trim table SRAMs, scheduler, prescaler, 2 sequencers, 4 update lanes
+     - a flop loaded a cycle ahead, and the reset
+     - reset
+
+The tracker's notice gate serves the discard windows, drift flags and notice
+counters, and opens on a sequencer pulse, a fetched beat, a drift check or a
+drop count that moves (one compare of the synchronized count with its last
+value). The scheduler's interval prescaler keeps only its two low bits and a
+flag of their last count on the free clock, and the flag opens the gate of the
+upper eight bits once in four cycles. The ports' notice flags sit behind the
+port gate, which a posted notice opens, and the notice slot loads only when a
+notice is posted into it.
+
+Standby branch
+~~~~~~~~~~~~~~
+
+What must run in standby hangs on one buffer beside the pin, apart from the
+root gates. The gate enable flops and the rings' shared cycle count stand
+beside the gates. The intake's input gate, ``hdr_ready`` and the input valid
+stay at the north pins, because ``hdr_ready`` must come straight from a flop
+there and the input gate follows it. The scheduler's refresh edges, due flags,
+prescaler low bits and rotation pointer, the sequencers' idle flags, the
+trackers' pointer and drop count synchronizers, the reset synchronizers and
+registered resets stay with their units. The standby branch is built from the
+smallest buffers that suit their loads, and each of its sub-branches takes its
+balancing delay at its own top, close to the root. The divider stays on the
+pin's own net, ahead of that delay.
+
+The capture flops, synchronizers and reset synchronizers, the divider and the
+falling-edge update lane registers stay ungated, because the kit has no gate
+for a falling edge. A register whose synchronous reset overrides its enable
+also keeps its clock, because a gated clock would stop the reset. The README
+gives the share of gated flops of the current synthesis.
 
 Scan
 ----

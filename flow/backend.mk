@@ -4,6 +4,9 @@
 # Timing repair runs in the hook, after the SDC is read again with the tree built.
 export PRE_CTS_TCL            = $(PROJECT)/flow/clock_tree.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+# The builder's own balancing pads above the gates, which would run in standby;
+# the gated subtrees and the standby branch are balanced in POST_CTS_TCL instead.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/clock_tree_repair.tcl
 export MRC_SDC_FILE           = $(PROJECT)/constraints/func.sdc

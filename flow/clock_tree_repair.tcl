@@ -59,22 +59,84 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $dummies dummy loads removed"
 
-# Root of core_clk at its pin
-# The builder puts its root buffers at the centre of the sinks, so the port's
-# driver would charge 90 um of wire. They move beside the pin, one size up, and
-# drive the trunk instead.
-set root [$block findNet core_clk]
-lassign [pin_centre [$block findBTerm core_clk]] pin_x pin_y
-set root_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-foreach iterm [$root getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  $inst swapMaster $root_buffer
-  snap_to_row $inst [expr {$pin_x - [$root_buffer getWidth]}] $pin_y
-  puts "Clock tree: root buffer [$inst getName] at the core_clk pin"
+# Root gates back at the root
+# The builder moved each gate to the centre of its sinks. It returns to its place
+# beside the pin, and its subtree keeps the builder's tree from that centre on.
+dict for {name place} $::mrc_root_places {
+  set gate [$block findInst $name]
+  $gate setLocation {*}$place
+  $gate setPlacementStatus PLACED
 }
+
+# Root of core_clk by hand
+# The builder spreads the 57 root gates and the standby buffer over three buffer
+# levels (about 105 ps), although they all stand within 40 um of the pin. Its
+# buffers there are taken out. One buffer at the pin drives eight buffers beside
+# the gates, about seven gates each by height, and the standby buffer. The port's
+# own net keeps a single load, as the SDC drives it from a BUFx4.
+set root [$block findNet core_clk]
+set tree_buffers {}
+set todo [list $root]
+while {[llength $todo] > 0} {
+  set net [lindex $todo 0]
+  set todo [lrange $todo 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [$inst getName] eq "clk_standby_root"} {
+      continue
+    }
+    lappend tree_buffers $inst
+    lappend todo [[$inst findITerm Y] getNet]
+  }
+}
+foreach inst $tree_buffers {
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+lassign [pin_centre [$block findBTerm core_clk]] pin_x pin_y
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clk_root]
+set root_tree [odb::dbNet_create $block core_clk_root]
+$root_tree setSigType CLOCK
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $root_tree
+  }
+}
+[$pin_buffer findITerm A] connect $root
+[$pin_buffer findITerm Y] connect $root_tree
+snap_to_row $pin_buffer [expr {$pin_x - [[$pin_buffer getMaster] getWidth] - round(2 * $dbu)}] $pin_y
+set gates [lsort -integer -index 1 [lmap gate $::mrc_root_gates {list $gate [lindex [$gate getLocation] 1]}]]
+set groups 8
+set root_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $gates [expr {$group * [llength $gates] / $groups}] [expr {($group + 1) * [llength $gates] / $groups - 1}]]
+  set buffer [odb::dbInst_create $block $root_buffer clk_root_$group]
+  set net [odb::dbNet_create $block core_clk_root_$group]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root_tree
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    set gate [lindex $member 0]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  snap_to_row $buffer [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+}
+global_connect
+puts "Clock tree: [llength $tree_buffers] builder buffers above the root gates replaced by $groups buffers beside them"
 
 # Tree nets below a net, through buffers and clock gates, with the registers they clock
 proc clock_subtree {net} {
@@ -242,6 +304,54 @@ foreach inst $::mrc_wide_gates {
 global_connect
 puts "Clock tree: [llength $::mrc_wide_gates] leaf gates with more than 40 registers cloned into $cloned more"
 
+# Long nets below the root gates
+# The builder leaves a gated net with one load alone (an SRAM clock pin, a single
+# leaf gate) and starts a gated tree at the centre of its sinks, so a gate at the
+# root drives up to 200 um of wire. Such a net gets a chain of buffers about every
+# 45 um toward its loads. The chain lies below the gate and is quiet in standby.
+estimate_parasitics -placement
+set chain_buffer BUFx6f_ASAP7_75t_SL
+set chained 0
+set chain_nets 0
+foreach gate $::mrc_root_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0 || [llength $loads] > 4} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set load_x [expr {$sum_x / [llength $loads]}]
+  set load_y [expr {$sum_y / [llength $loads]}]
+  set distance [expr {(abs($load_x - $gate_x) + abs($load_y - $gate_y)) / double($dbu)}]
+  set count [expr {int($distance / 45.0)}]
+  if {$count == 0} {
+    continue
+  }
+  set net_name [string map {\\ {}} [$net getName]]
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 0.5)}]
+    set x [expr {($gate_x + ($load_x - $gate_x) * $fraction) / double($dbu)}]
+    set y [expr {($gate_y + ($load_y - $gate_y) * $fraction) / double($dbu)}]
+    insert_buffer -buffer_cell $chain_buffer -net [get_nets $net_name] -location [list $x $y] \
+      -buffer_name clkchain_$chained -net_name clkchain_net_$chained
+    incr chained
+  }
+  incr chain_nets
+}
+puts "Clock tree: $chained buffers on $chain_nets long nets below the root gates"
+
 # Register tree of core_clk: nets reached from the pin through buffers only, with
 # the centre of the flops that each one clocks
 set todo [list $root]
@@ -314,6 +424,10 @@ foreach name $::mrc_sram_gates {
 
 # Constraints with the tree in place: propagated clocks, and port budgets from the
 # mean arrival at the registers
+# From here on the wires take the platform's values, as in the later stages and
+# the clock figures. With the builder's M5 value the long branches from the root
+# read 40 to 60 ps faster than global routing later gave them (run r17).
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MRC_SDC_FILE)
 
@@ -326,6 +440,55 @@ if {[info exists ::env(MRC_SCAN_EN_FREE)]} {
 }
 
 estimate_parasitics -placement
+
+# Standby branch in small cells
+# The builder makes every level of the standby branch of BUFx12, and it runs on
+# every edge in standby. Each of its buffers starts at the smallest size and
+# steps up while a pin that it drives sees more than 55 ps of slew at SS; the
+# balancing below adds the delay back at the top of each branch.
+set standby_buffers {}
+set todo [list [$block findInst clk_standby_root]]
+while {[llength $todo] > 0} {
+  set inst [lindex $todo 0]
+  set todo [lrange $todo 1 end]
+  lappend standby_buffers $inst
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend todo [$iterm getInst]
+    }
+  }
+}
+set standby_sizes {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+foreach inst $standby_buffers {
+  $inst swapMaster [[ord::get_db] findMaster [lindex $standby_sizes 0]]
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set stepped 0
+  foreach inst $standby_buffers {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+      }
+    }
+    set size [lsearch -exact $standby_sizes [[$inst getMaster] getName]]
+    if {$worst > 55.0 && $size < [llength $standby_sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $standby_sizes [expr {$size + 1}]]]
+      incr stepped
+    }
+  }
+  if {$stepped == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set standby_count {}
+foreach inst $standby_buffers {
+  dict incr standby_count [[$inst getMaster] getName]
+}
+puts "Clock tree: standby branch of [llength $standby_buffers] buffers: $standby_count"
 
 proc mean_arrival {pins} {
   set sum 0.0
@@ -367,7 +530,8 @@ proc latest_below {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set below ""
-    if {[regexp {^S?DF} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {([regexp {^S?DF} $master] && [[$iterm getMTerm] getName] eq "CLK")
+        || ([[$inst getMaster] isBlock] && [lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] >= 0)} {
       set below [get_property [sta_pin $iterm] arrival_max_rise]
     } elseif {[regexp {^(BUF|ICG)} $master]} {
       set output [lindex [lsearch -inline -all -not [list [$inst findITerm Y] [$inst findITerm GCLK]] NULL] 0]
@@ -497,9 +661,11 @@ foreach stage [lreverse $stages] {
 # a branch per round, and the tree is timed again after each round.
 set padded 0
 set settled {}
-for {set round 0} {$round < 8} {incr round} {
+set split_nets {}
+for {set round 0} {$round < 12} {incr round} {
   set ::mrc_latest {}
   set early_nets {}
+  set split_created {}
   set todo [clock_children $root]
   while {[llength $todo] > 0} {
     set net [lindex $todo 0]
@@ -508,13 +674,57 @@ for {set round 0} {$round < 8} {incr round} {
     if {$below eq ""} {
       continue
     }
-    if {$target - $below > 25.0 && [lsearch -exact $settled [$net getName]] < 0} {
+    # Nothing is padded above a root gate, where it would run in standby
+    if {$target - $below > 25.0 && [lsearch -exact $settled [$net getName]] < 0
+        && ![string match core_clk_root* [$net getName]]} {
       lappend early_nets $net
-    } else {
-      set todo [concat $todo [clock_children $net]]
+      continue
+    }
+    set todo [concat $todo [clock_children $net]]
+
+    # Registers hung on a net beside later gates get a buffer of their own
+    set children [clock_children $net]
+    if {[llength $children] == 0 || [lsearch -exact $settled [$net getName]] >= 0} {
+      continue
+    }
+    set direct {}
+    set direct_iterms {}
+    set direct_latest ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^S?DF} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set pin [sta_pin $iterm]
+        lappend direct $pin
+        lappend direct_iterms $iterm
+        set arrival [get_property $pin arrival_max_rise]
+        if {$direct_latest eq "" || $arrival > $direct_latest} {
+          set direct_latest $arrival
+        }
+      }
+    }
+    if {[llength $direct] > 0 && $target - $direct_latest > 25.0} {
+      lappend split_nets [list $net $direct $direct_iterms]
     }
   }
-  if {[llength $early_nets] == 0} {
+  foreach split $split_nets {
+    lassign $split net direct direct_iterms
+    set count [llength $direct]
+    set cell [expr {$count <= 4 ? "BUFx2_ASAP7_75t_SL" : ($count <= 12 ? "BUFx4f_ASAP7_75t_SL" : ($count <= 24 ? "BUFx6f_ASAP7_75t_SL" : "BUFx12_ASAP7_75t_SL"))}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $direct_iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $direct \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name clkpad_$padded -net_name clkpad_net_$padded
+    lappend split_created [[lindex $direct_iterms 0] getNet]
+    incr padded
+  }
+  set split_nets {}
+  if {[llength $early_nets] == 0 && [llength $split_created] == 0} {
     break
   }
   foreach net $early_nets {
@@ -536,6 +746,8 @@ for {set round 0} {$round < 8} {incr round} {
     incr padded
   }
   estimate_parasitics -placement
+
+  set early_nets [concat $early_nets $split_created]
 
   # A buffer that moved its branch past the latest register is taken out again,
   # and its branch is left as it was. insert_buffer puts the new buffer on the
