@@ -32,3 +32,18 @@ power-breakdown-fails:
 	if [ $$status -eq 2 ] && grep -q '1 netlist instances have no power' $(BUILD)/checks/power_breakdown_cut_off.log; then \
 		echo "power-breakdown-fails: the table that was cut off was refused"; \
 	else echo "power-breakdown-fails: expected exit 2 with the table cut off, got $$status"; exit 1; fi
+
+# Standby ratio of the clock-tree database, an estimate before routing
+# (scripts/cts_power.sh: sign-off's pin activity, OpenSTA at TT, placement parasitics)
+.PHONY: cts-power cts-power-fails
+cts-power: cts
+	scripts/cts_power.sh --stage 4_cts --build $(BUILD)/cts_power -j $(NUM_CORES)
+
+# The conversion must refuse a power table with an instance that the netlist lacks
+cts-power-fails:
+	@rm -rf $(BUILD)/checks/cts_power_bad && mkdir -p $(BUILD)/checks && cp -r tests/cases/cts_power $(BUILD)/checks/cts_power_bad
+	@$(PYTHON) scripts/cts_power.py $(BUILD)/checks/cts_power_bad > $(BUILD)/checks/cts_power_bad.log 2>&1; status=$$?; \
+	cat $(BUILD)/checks/cts_power_bad.log; \
+	if [ $$status -eq 1 ] && grep -q '1 instances of the power table are not in the netlist' $(BUILD)/checks/cts_power_bad.log; then \
+		echo "cts-power-fails: the table with a missing instance was refused"; \
+	else echo "cts-power-fails: expected exit 1 naming the missing instance, got $$status"; exit 1; fi
