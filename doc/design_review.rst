@@ -251,11 +251,14 @@ post alone 21,245).
        east column), the estimate from the r09 breakdown and the r15 totals
        is 15.5% to 20%.
      - high
-     - A trial tree with the root cluster was built on the 1.0 netlist and
-       measured before the layout of 1.1. The standby branch gets the
-       smallest cells. The run record gives the budget by group.
-     - idle power of the trial and 1.1 clock-tree databases, and of the
-       routed 1.1 database, with the breakdown by group
+     - Trial trees with the root gates were built before routing, one on the
+       1.0 netlist (run r16) and three on 1.1 (run r17), and the standby
+       ratio of each clock-tree database was estimated from sign-off's pin
+       activity, since its power check needs routed wires. The standby
+       branch gets the smallest cells. The run record gives the budget by
+       group; on paper 1.1 reaches about 17%, not 15%.
+     - ``make cts-power`` on the clock-tree databases; sign-off's power
+       check and ``make power-breakdown`` on the routed 1.1 database
    * - H3
      - The standby branch cannot take all its delay at its top. Its leaves
        range from the root to the north middle, about 140 um away, so one

@@ -727,19 +727,25 @@ for {set round 0} {$round < 12} {incr round} {
   if {[llength $early_nets] == 0 && [llength $split_created] == 0} {
     break
   }
+  # Each buffer stands at the centre of the loads it takes over. At the driver, the
+  # buffers of the gated nets crowded the root, and in run r17 global routing
+  # failed there after hold repair (360 of 853 buffers within 28 x 17 um).
   foreach net $early_nets {
     set loads 0
-    set driver ""
+    set x 0
+    set y 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         incr loads
-      } else {
-        set driver [$iterm getInst]
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
       }
     }
+    set x [expr {$x / $loads}]
+    set y [expr {$y / $loads}]
     # run r07: a BUFx6f on 66 registers gave 78 ps of slew at TT
     set cell [expr {$loads <= 4 ? "BUFx2_ASAP7_75t_SL" : ($loads <= 12 ? "BUFx4f_ASAP7_75t_SL" : ($loads <= 24 ? "BUFx6f_ASAP7_75t_SL" : "BUFx12_ASAP7_75t_SL"))}]
-    lassign [$driver getLocation] x y
     insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [$net getName]]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clkpad_$padded -net_name clkpad_net_$padded
