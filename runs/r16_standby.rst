@@ -1,0 +1,148 @@
+Standby power: unit gates at the root
+=====================================
+
+Release 1.0 (run r15) takes 27.9% of its full-load standard-cell power in
+standby, against a limit of 15%. This record splits that figure by group,
+sets a budget for the revision that moves the unit gates to the root of the
+core_clk tree, and follows the clock trees built for it (runs r16 and r17).
+
+Release 1.0 by group
+--------------------
+
+The release database was rebuilt from a clean checkout of fe5997a with
+``make idle-power`` on 8 threads. Its ``6_final.odb`` has the release hash
+(sha256 78e5ad887b258ae0) and sign-off's power check gave the release figures
+again. ``scripts/power_breakdown.py`` over the two power tables:
+
+.. code-block:: text
+
+   Group                                          Cells        idle (mW)    workload (mW) share of idle (%)
+   core_clk trunk above the unit gates               23            0.287            0.287             11.9
+   core_clk branches to ungated flops                58            0.467            0.467             19.3
+   core_clk padding buffers                          51            0.429            0.429             17.8
+   unit and leaf gates on the ungated tree           46            0.035            0.088              1.4
+   SRAM clock gates                                  20            0.017            0.057              0.7
+   gated subtrees (leaf gates, buffers)             957            0.083            2.493              3.4
+   ungated flops: tracker synchronizers              64            0.062            0.065              2.6
+   ungated flops: hold rings                         80            0.113            0.114              4.7
+   ungated flops: retrain scheduler                  39            0.042            0.042              1.7
+   ungated flops (other units)                       58            0.061            0.068              2.5
+   flops behind clock gates                        6908            0.049            1.861              2.0
+   monitor lane clock trees                         106            0.158            0.238              6.5
+   monitor lane flops                               700            0.147            0.197              6.1
+   update clock tree                                 18            0.067            0.067              2.8
+   update lane output flops                          80            0.040            0.041              1.7
+   hold buffers                                    6658            0.144            0.436              5.9
+   logic and data buffers                         41003            0.215            1.699              8.9
+   standard cells                                 56869            2.416            8.649            100.0
+   of which leakage of LVT / RVT / SLVT cells            0.027 / 0.004 / 0.142
+   FIGURE power_ratio_pct 27.9
+
+The trunk above the unit gates, the branches to the 241 free-running core_clk
+flops and their padding take 1.18 mW in both windows, 49% of standby. About
+1.32 mW must leave both windows to reach 15% from 2.416 against 8.649 mW.
+
+Judging a clock tree before routing
+-----------------------------------
+
+Sign-off's power check cannot judge a clock-tree database: its extraction
+stops with ``extraction found no routed net``. Its two simulation runs still
+write the pin activity of the netlist, so ``make cts-power``
+(``scripts/cts_power.sh``) takes that activity into an OpenSTA power report
+at TT with placement parasitics and the platform's wire values, and groups it
+like the routed tables. On the clock-tree database of release 1.0 it reads
+28.5% (2.489 against 8.733 mW), against 27.9% routed, so it serves to compare
+trees, not as the figure of record.
+
+Budget
+------
+
+Estimates on clock-tree databases, same method, mW at TT. The trial is run
+r17c, the last tree before the routed run; the last column is what 15% needs
+with the trial's full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0, idle / full
+     - 1.1 trial, idle / full
+     - Needed for 15%, idle
+   * - trunk above the unit gates, branches and padding
+     - 1.249 / 1.249
+     - 0.360 / 0.360
+     - about 0.18 (smaller root buffers and standby leaves)
+   * - unit, leaf and SRAM gates on the free clock
+     - 0.059 / 0.155
+     - 0.046 / 0.176
+     - 0.046
+   * - free-running core_clk flops
+     - 0.277 / 0.289
+     - 0.180 / 0.205
+     - 0.180
+   * - gated subtrees and gated flops
+     - 0.133 / 4.411
+     - 0.130 / 4.755
+     - 0.130
+   * - monitor lanes, trees and flops
+     - 0.306 / 0.437
+     - 0.218 / 0.314
+     - 0.218 (the capture flops stay at their pins on their own clock)
+   * - upd_clk tree and update lane output flops
+     - 0.109 / 0.110
+     - 0.096 / 0.097
+     - 0.096 (falling-edge flops, no gate in the kit)
+   * - hold buffers, logic and data buffers
+     - 0.356 / 2.084
+     - 0.364 / 2.169
+     - 0.36
+   * - standard cells
+     - 2.489 / 8.733 (28.5%)
+     - 1.394 / 8.075 (17.3%)
+     - 1.21 (15%)
+
+On paper the structure of 1.1 reaches about 17%. The last 0.18 mW would have
+to come from the always-on part that is left: the nine root buffers and the
+standby branch (0.36 mW), and the SLVT leakage of the gated subtrees (about
+0.1 mW). The monitor lanes, the update lane registers and the logic that runs
+in standby (synchronizers, the shared cycle count, one monitor beat in 64)
+cannot come down without changing what the block does in standby.
+
+Trees
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Result
+   * - r16, 1.0 netlist
+     - Unit and SRAM gates placed at the pin on the pin's own net, together
+       with every free-running register
+     - The builder balanced one tree over all 306 sinks, so the root gates sat
+       three buffer levels down (about 150 ps), the latest register reached
+       344.5 ps and the balancing took 608 buffers. Stopped before routing.
+   * - r17a
+     - 1.1 netlist, standby branch on a buffer of its own
+     - The builder moved every gate to the centre of its sinks; the four root
+       buffers then drove gates across the die (80 to 112 ps). Stopped.
+   * - r17b
+     - Gates moved back to their places after the tree, eight root buffers,
+       chains on long gated nets
+     - 18.0% (1.412 against 7.832 mW, estimate). Skew 118.3 ps in the clock
+       figures: registers hung on a net beside later leaf gates were never
+       padded, and balancing had used the builder's M5 wire value, which read
+       the long branches 40 to 60 ps faster than global routing did.
+   * - r17c
+     - Own buffers for such registers, platform wire values, no padding above
+       a root gate
+     - 17.3% (1.394 against 8.075 mW, estimate); skew 68.7 ps, insertion
+       346.0 ps, setup +2.5 ps at SS, hold +1.0 ps at FF (placement).
+       Global routing then failed after hold repair (GRT-0116): 360 of the
+       853 balancing buffers stood at the gates, within 28 x 17 um.
+   * - r17
+     - Balancing buffers at the centre of the loads they take over (892)
+     - 17.4% (estimate, ``make cts-power``); skew 77.7 ps, insertion 347.0
+       ps (placement); setup +9.5 ps at SS, hold +4.6 ps at FF; global
+       routing without overflow, setup +12.6 ps at SS. Routed, see below.

@@ -91,17 +91,33 @@ report that gave their reason:
   review showed that the gated counter breaks the defer check's exact timing
   (G1).
 
+- 73fb6d3: revision 1.1 for standby power (the idle report of r15, 27.9%
+  against 15%): one ring cycle count shared by the eight rings, the ports'
+  notice flags behind the port gate, which a posted notice opens, and the
+  notice slot gate opened only on a post into a free slot. Each change keeps
+  every register's value in every cycle. It went through a review from the
+  requirements and the specification (H1 to H6), and `make lockstep` runs
+  the 1.0 and 1.1 blocks side by side and compares every output, the ring
+  counts, age bounds and notice state in every cycle.
+
 Synthesis changed too (run r10): register arrays are mapped to flops before
 generic synthesis and every flop takes its register bit's name, which the
 comparison with the RTL pairs on.
 
 ## Clock tree
 
-The tree builder builds the core_clk tree, and the repair hook then
-restructures it: root buffers beside the pin, the builder's dummy loads and
-single-load buffers out, leaf gates of up to 72 registers driving them
-directly, padding off the latest path, and small buffers at the top of each
-early branch (run r07). Since run r14 a leaf gate with more than 40
+Since revision 1.1 the 57 unit and SRAM gates stand in rows beside the
+core_clk pin, so that a closed gate stops its whole subtree and only the
+root, the gates' clock pins and a short standby branch run in standby. The
+pin drives one buffer, which drives eight buffers beside the gates and the
+standby branch's own buffer. The tree builder moves a gate to the centre of
+its sinks, so the hook returns each gate to its place, chains buffers on the
+long gated nets, sizes the standby branch from BUFx2 up by slew, and
+balances every branch below its gate (run r17,
+[runs/r16_standby.rst](runs/r16_standby.rst)). Below the gates the tree is
+built as in 1.0: the builder's dummy loads and single-load buffers out,
+leaf gates of up to 72 registers driving them directly, padding off the
+latest path, and small buffers at the top of each early branch (run r07). Since run r14 a leaf gate with more than 40
 registers is cloned, each copy driving at most 36 of them, the padding
 buffers are sized to their loads, and the nets that reach registers carry no
 non-default rule: in r07 a gate on 64 registers put up to 111 ps of slew on
