@@ -229,3 +229,34 @@ record beside this file.
      - 0
      - 56,869 / 7,518 um2
      - ``r14_slew_hold``
+   * - r16, 1.0 netlist, unit and SRAM gates at the pin (trial)
+     - fe5997a, trial tree scripts not committed
+     - clock tree
+     - latest register 344.5 ps
+     -
+     -
+     -
+     -
+     - 608 balancing buffers
+     - ``r16_standby``
+   * - r17c, 1.1, root gates, standby branch, branches balanced below the gates
+     - 9de8320
+     - clock tree, global route (GRT-0116 after hold repair)
+     - +2.5 (stage figures)
+     - 0
+     - +1.0 FF
+     - failed
+     -
+     - 62,170 instances
+     - ``r16_standby``
+   * - r17, 1.1, balancing buffers at their loads
+     - ca8f741
+     - detailed route
+     - +12.6 (global route)
+     - 0
+     - +4.6 FF (clock tree)
+     - 0
+     -
+     - 58,401 / 7,590 um2 (global route)
+     - ``r16_standby``
+
