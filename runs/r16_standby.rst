@@ -146,3 +146,118 @@ Trees
      - 17.4% (estimate, ``make cts-power``); skew 77.7 ps, insertion 347.0
        ps (placement); setup +9.5 ps at SS, hold +4.6 ps at FF; global
        routing without overflow, setup +12.6 ps at SS. Routed, see below.
+
+Run r17, routed
+---------------
+
+Run r17 is ``make final`` at ca8f741 on 8 threads: detailed routing took
+5,001 s and ended with 0 violations, the ECO put 53 delay cells at SRAM and
+register inputs short of hold (0 left under its margin), and the GDS time
+stamps were fixed. Sign-off's power check over the two windows
+(``make idle-power``) and ``make power-breakdown``:
+
+.. code-block:: text
+
+   Group                                          Cells        idle (mW)    workload (mW) share of idle (%)
+   core_clk trunk above the unit gates               27            0.187            0.187             13.3
+   core_clk branches to ungated flops                47            0.170            0.170             12.1
+   unit and leaf gates on the ungated tree           46            0.031            0.088              2.2
+   SRAM clock gates                                 218            0.016            0.117              1.2
+   gated subtrees (leaf gates, buffers)            1446            0.080            2.813              5.7
+   ungated flops (all units)                        170            0.177            0.198             12.6
+   flops behind clock gates                        6916            0.049            1.868              3.5
+   monitor lane clock trees                          64            0.073            0.119              5.2
+   monitor lane flops                               700            0.146            0.195             10.3
+   update clock tree                                 15            0.054            0.054              3.8
+   update lane output flops                          80            0.040            0.041              2.9
+   hold buffers                                    7861            0.166            0.470             11.7
+   logic and data buffers                         40864            0.219            1.822             15.6
+   standard cells                                 58454            1.410            8.142            100.0
+   FIGURE idle_ratio_pct 17.3
+
+.. list-table:: Standby power, routed, sign-off's power check at TT
+   :header-rows: 1
+
+   * - Figure
+     - r15, release 1.0
+     - r17, revision 1.1
+   * - standby (mW)
+     - 2.416
+     - 1.410
+   * - full load (mW)
+     - 8.649
+     - 8.142
+   * - ratio (target at most 15%)
+     - 27.9%
+     - 17.3%
+   * - trunk, branches and padding above the gates (mW)
+     - 1.183
+     - 0.357
+
+The clock-tree estimate (17.4%) came within 0.1 point of the routed figure.
+The rest of the standby power is what runs in standby by design: the root
+and standby branch, the monitor lanes, the synchronizers and other free
+flops, and the logic and hold buffers on their paths. 15% needs another
+0.19 mW out of both windows, about half of the root and standby branch.
+
+Own figures of the routed database (r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - r17
+     - r15
+   * - setup at SS, hold at SS and FF (stage figures, flow extraction)
+     - >= 0
+     - +32.7; +16.5, +7.8 ps
+     - sign-off +49.9; +23.2, +7.4 ps
+   * - root gate clock-gating setup at SS
+     - >= 0
+     - +32.7 ps
+     - +307.3 ps (unit gates)
+   * - core_clk insertion and skew at SS (``make clock-figures``)
+     - 350, 80 ps
+     - 337.4 ps, **87.9 ps (miss)**
+     - 316.4, 42.0 ps
+   * - upd_clk insertion to its pins
+     - 420 ps
+     - 332.5 to 338.6 ps
+     - 370.4 to 371.6 ps
+   * - capture skew, pin skew
+     - 60, 80 ps
+     - 3.7 to 14.3 ps, 7.8 to 14.4 ps
+     - 5.0 to 14.6, 9.0 to 14.8 ps
+   * - scan shift, four-state, two-state
+     - 21/21, 0, 0
+     - 21/21, 0, 0 of 8
+     - same
+   * - gated flops, SLVT share (final netlist)
+     - >= 90%, <= 32%
+     - 95.14%, 11.86%
+     - 94.29%, 13.25%
+   * - cells, utilization
+     -
+     - 58,454, 56.0%
+     - 56,869, 55.7%
+
+The skew miss comes from five registers. Sign-off's extraction puts the
+four ring_open enable flops at the root at 249 to 253 ps and one age_bound
+register of ring 5, behind a balancing buffer, at 337 ps; the other 7,080
+registers lie between 282 and 331 ps. The balancing after the tree read the
+wires with the platform's values, under which the root's standby sub-branch
+looked late enough; routed, the long gated branches are faster than that
+reading and the root flops fall behind by about 30 ps. One delay buffer on
+the root flops' branch and the removal of the one late buffer would close it,
+as an ECO edit on the routed database; that round, and a whole sign-off of
+1.1, did not fit in this work.
+
+Not done
+--------
+
+* The release of 1.1: the skew miss and the sign-off record stand first.
+* The hand-off views, lane report and integration notes are still those of
+  release 1.0 (r15).
+* The root and standby branch were not taken further down (smaller root
+  buffers, standby leaves), nor the SLVT leakage of the gated subtrees.

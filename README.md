@@ -19,22 +19,36 @@ of the named cells on their nets.
 
 ## Status
 
-**Release 1.0**, at commit 90e4b65 (the flow and RTL that built the release
-database; later commits hold its records and documents only). The routed,
-extracted design of run r15 (tree and route of run r14, ECO of 90e4b65, RTL
-of 6bb0b16) went through a whole `signoff run` in both modes at SS, TT and
-FF, with `--record` and with `--release`; both ended:
+**Release 1.0** is the release, at commit 90e4b65 (the flow and RTL that
+built the release database). The routed, extracted design of run r15 went
+through a whole `signoff run` in both modes at SS, TT and FF, with `--record`
+and with `--release`; both ended:
 
 ```
 SIGNOFF PASS mrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-One own target stays open, listed in [signoff/pending](signoff/pending):
-the idle ratio, 27.9% against 15% after three attempts. Sign-off does not
-judge it. The figures below come from run r15 unless the row names another
-run; the hand-off views in `build/handoff` (`make handoff`) are written from
-the same database.
+Its database is rebuilt by `git checkout 90e4b65` and `make signoff` on 8
+threads (about three hours); `6_final.odb` then has sha256
+78e5ad887b258ae0. A clean checkout of fe5997a (the same flow and RTL) did so
+bit for bit in this revision's work, and sign-off's power check gave the
+release's idle figures again (2.416 against 8.649 mW, 27.9%). One own target
+of release 1.0 stays open: the idle ratio, 27.9% against 15%.
+
+**Revision 1.1** (standby power) is at HEAD and is not released. It moves the
+57 unit and SRAM gates to the root of the core_clk tree (record
+[runs/r16_standby.rst](runs/r16_standby.rst)). Its routed database of run
+r17 (commit ca8f741) has, in the project's own scripts, standby power at
+17.3% of full load (1.410 against 8.142 mW, sign-off's power check at TT;
+1.0: 2.416 against 8.649 mW), and every other own target met except the core_clk skew, 87.9 ps
+against 80 ps: four ring-open enable flops at the root sit 30 ps ahead of the
+rest and one register behind a balancing buffer 6 ps behind, while the other
+7,080 registers lie within 49 ps (282 to 331 ps, sign-off's extraction).
+The skew fix is an ECO round on the routed database that did not fit in this
+work, so 1.1 has no sign-off record yet (@SIGNOFF@). Both misses are listed in
+[signoff/pending](signoff/pending). The table below is release 1.0's (run
+r15) unless a row names run r17.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
