@@ -11,7 +11,7 @@ rank's requests meanwhile. It is one flat level, `mrc`, in ASAP7 at an
 
 ![Floorplan of mrc: the hold ring pairs across the middle, the trim tables in a column at the east edge, cells coloured by unit, ports by edge](doc/floorplan.png)
 
-The picture is the routed database of run r15, drawn by `make pictures`,
+The picture is the routed database of run r17 (revision 1.1), drawn by `make pictures`,
 which also writes [doc/clock_top.png](doc/clock_top.png) (the core_clk tree
 from the pin to the first clock gates) and [doc/layout.png](doc/layout.png)
 (the routed GDS, M4 to M7). Cells that synthesis left unnamed take the unit
@@ -159,10 +159,14 @@ reproduces the routed database with 0 violations.
 
 ## Known weaknesses
 
-- The idle ratio is 27.9% against 15% after three attempts (r06 29.3%, the
-  r06 tree with smaller padding 25.6%, r07 28.0%; r15 27.9%). In idle the
-  clock tree above the unit gates and the ungated core_clk flops take about
-  1.5 mW.
+- The idle ratio is 17.3% against 15% at HEAD (run r17) and 27.9% in
+  release 1.0, after four attempts (r06 29.3%, the r06 tree with smaller
+  padding 25.6%, r07 28.0%, r17 17.3%). What is left runs in standby by
+  design: the root and standby branch (0.357 mW), the monitor lanes, the
+  free-running flops and the logic on their paths.
+- At HEAD the core_clk skew is 87.9 ps against 80 ps (r17), from four
+  enable flops at the root and one register behind a balancing buffer; the
+  fix is an ECO edit that has not been made.
 - Hold at FF is met by 7.4 ps (lane 2, capture flop to gated FIFO). Flat
   timing at a top can read hold inside a block a few picoseconds worse than
   the block alone, so a top should time the block flat once.
@@ -247,7 +251,7 @@ the own target scripts on the final database (four-state, two-state reset,
 gated flops, SLVT share, scan shift, clock figures, idle power and its
 breakdown, each with its bad input), and then the whole `signoff run`. It takes about three hours on 8 threads and is
 not part of CI. It ends with a list of what failed, and exits 1 until the
-design is signed off and every own target is met; at release 1.0 that leaves idle-power. `make bumps` regenerates the IR drop's feed points in
+design is signed off and every own target is met; at release 1.0 that leaves idle-power, and at HEAD idle-power and clock-figures (run r17). `make bumps` regenerates the IR drop's feed points in
 `signoff/mrc_bumps.toml` from the final database.
 
 A clean clone of b01d767, updated to 90e4b65 before its routing stage (the
