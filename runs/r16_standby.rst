@@ -253,6 +253,26 @@ the root flops' branch and the removal of the one late buffer would close it,
 as an ECO edit on the routed database; that round, and a whole sign-off of
 1.1, did not fit in this work.
 
+Sign-off's whole run with ``--record`` on this database (``build/signoff/r17``)
+failed ``clocks`` on clock slew: 141.5 ps against 60 ps at TT on 13 of 7,866
+clock pins. The worst is a leaf of the builder's tree below tracker 0's
+notice gate, one BUFx12 driving flops of the drop counter 105 um apart. With
+the gate at the root, the builder clustered that gate's sinks over a wider
+area than in 1.0, where the gate stood beside them. Every other check passed:
+
+.. code-block:: text
+
+   FAIL  clocks       38 of 40 items passed
+           fail slew/func/TT: 141.48 ps (at most 60), g_sub[0].u_tracker.drop_count[1]$_SDFFE_PP0P_/CLK; 13 of 7866 pins over
+   SIGNOFF FAIL mrc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's figures of r17 against r15: setup +32.7 against +49.9 ps at SS,
+hold +7.8 against +7.4 ps, IR drop 1.331% (9.3 mV) against 1.375%, power
+32.61 against 33.11 mW, signal wire length 350,199 against 290,607 um (the
+gated nets now run from the root to their units). The ``--record`` run wrote
+these figures to ``runs/signoff.csv``; release 1.0's are in that file at
+90e4b65.
+
 Not done
 --------
 

@@ -22,16 +22,16 @@ mrc,bench_reset_mon_phase_points,48
 mrc,bench_unheld_latency_max_cycles,7
 mrc,bench_workload_window_end_ns,26739.4
 mrc,bench_workload_window_start_ns,1739.38
-mrc,cell_area_um2,7517.96
-mrc,core_area_um2,20341.2
-mrc,die_area_um2,21561.4
+mrc,cell_area_um2,7593.98
+mrc,core_area_um2,20165.9
+mrc,die_area_um2,21395.9
 mrc,excepted_endpoints,564
 mrc,exceptions,13
-mrc,hold_slack_ns,0.007421
+mrc,hold_slack_ns,0.007798
 mrc,max_delays_ns,1.25
 mrc,period_ns,1.25
-mrc,power_mw,33.1144
-mrc,setup_slack_ns,0.049949
-mrc,synth_cells,50307
-mrc,timed_endpoints,35136
-mrc,wire_length_um,290607
+mrc,power_mw,32.6085
+mrc,setup_slack_ns,0.03271
+mrc,synth_cells,49693
+mrc,timed_endpoints,34884
+mrc,wire_length_um,350199

@@ -41,14 +41,19 @@ of release 1.0 stays open: the idle ratio, 27.9% against 15%.
 [runs/r16_standby.rst](runs/r16_standby.rst)). Its routed database of run
 r17 (commit ca8f741) has, in the project's own scripts, standby power at
 17.3% of full load (1.410 against 8.142 mW, sign-off's power check at TT;
-1.0: 2.416 against 8.649 mW), and every other own target met except the core_clk skew, 87.9 ps
+1.0: 2.416 against 8.649 mW). Of the own targets run on it (clock figures,
+scan shift, four-state and two-state resets, gated flops, SLVT share) all
+are met except the core_clk skew, 87.9 ps
 against 80 ps: four ring-open enable flops at the root sit 30 ps ahead of the
 rest and one register behind a balancing buffer 6 ps behind, while the other
 7,080 registers lie within 49 ps (282 to 331 ps, sign-off's extraction).
 The skew fix is an ECO round on the routed database that did not fit in this
-work, so 1.1 has no sign-off record yet (@SIGNOFF@). Both misses are listed in
-[signoff/pending](signoff/pending). The table below is release 1.0's (run
-r15) unless a row names run r17.
+work. A whole `signoff run signoff/mrc.toml --record` on the r17 database
+ended `SIGNOFF FAIL mrc (not signed off): 27 passed; failed: clocks`: 13
+clock pins see up to 141.5 ps of slew against 60 ps at TT, below one leaf
+buffer of the builder that drives flops 105 um apart. These misses are listed in
+[signoff/pending](signoff/pending), and `runs/signoff.csv` holds r17's
+recorded figures. The table below is release 1.0's (run r15).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
