@@ -72,7 +72,7 @@ define staged
 	fi
 endef
 
-.PHONY: all views synth floorplan place cts route eco final signoff handoff clock-figures clock-figures-fails stage-figures check-floorplan check-floorplan-fails early timing clean-flow \
+.PHONY: all views synth floorplan place cts route eco-clock eco final signoff handoff clock-figures clock-figures-fails stage-figures check-floorplan check-floorplan-fails early timing clean-flow \
 	function model four-state four-state-fails gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails targets ci
 
 all: place check-floorplan
@@ -105,19 +105,39 @@ route: cts
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 		$(MAKE) --no-print-directory stage-figures STAGE=5_route)
 
-# ECO on the routed database, for the last misses of sign-off. It reads the
-# router's own result (5_3_fillcell.odb, which ORFS copies to 5_route.odb) and
-# writes 5_4_eco.odb; the edits are the script's default unless ECO_EDITS is set.
+# Clock ECO on the routed database (flow/eco_clock.tcl): clock slew at the register
+# pins at TT, where sign-off judges it, and core_clk skew at SS. It reads the
+# router's own result (5_3_fillcell.odb, which ORFS copies to 5_route.odb) and writes
+# 5_3_clock.odb; its lists come from the extracted wires, one corner a session
+# (flow/eco_clock_list.tcl).
+ECO_CLOCK := $(WORK)/eco_clock
+ECO_CLOCK_LIST = ODB=$(RESULTS)/5_3_fillcell.odb SPEF=$(ECO_CLOCK)/5_3_fillcell.spef MODE=func FLOW_HOME=$(FLOW_HOME) \
+	CORNER=$(1) LIB_FILES="$(2)" OUT=$(ECO_CLOCK)/$(3).txt $(4) \
+	openroad -exit -no_init -threads 2 flow/eco_clock_list.tcl > $(ECO_CLOCK)/$(3).log 2>&1 || { tail $(ECO_CLOCK)/$(3).log; false; }
+ECO_CLOCK_INPUTS := flow/eco_clock.tcl flow/eco_clock_list.tcl flow/eco_session.tcl flow/eco_route.tcl constraints/func.sdc
+eco-clock: route
+	$(call staged,eco_clock,$(ECO_CLOCK_INPUTS) $(STAMPS)/route $(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_3_clock.odb,\
+		set -o pipefail && rm -rf $(ECO_CLOCK) && mkdir -p $(ECO_CLOCK) && \
+		{ $(call ECO_CLOCK_LIST,typical,$(TYPICAL_LIBS),slew,SLEW_FLOOR=55); } && \
+		{ $(call ECO_CLOCK_LIST,slow,$(SLOW_LIBS),arrival); } && \
+		grep -h '^eco_clock_list' $(ECO_CLOCK)/*.log && \
+		ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_3_clock.odb \
+			SLEW_LIST=$(ECO_CLOCK)/slew.txt ARRIVAL_LIST=$(ECO_CLOCK)/arrival.txt SLOW_LIB_FILES="$(SLOW_LIBS)" \
+			openroad -exit -no_init -threads $(NUM_CORES) flow/eco_clock.tcl 2>&1 | tee $(LOGS)/5_3_eco_clock.log)
+
+# ECO on the routed database, for the last misses of sign-off. It reads the clock
+# ECO's result (5_3_clock.odb) and writes 5_4_eco.odb; the edits are the script's
+# default unless ECO_EDITS is set.
 # Before the edits, the inputs short of hold are listed from the extracted wires,
 # one corner and mode a session (flow/eco_hold_list.tcl); the session at SS in func
 # also gives the setup slack of each listed data input.
 ECO_HOLD := $(WORK)/eco_hold
 ECO_HOLD_FILES = $(foreach c,fast slow,$(foreach m,func shift,$(ECO_HOLD)/$(c)_$(m).txt))
-ECO_HOLD_LIST = ODB=$(RESULTS)/5_3_fillcell.odb SPEF=$(ECO_HOLD)/5_3_fillcell.spef MARGIN=8 FLOW_HOME=$(FLOW_HOME) \
+ECO_HOLD_LIST = ODB=$(RESULTS)/5_3_clock.odb SPEF=$(ECO_HOLD)/5_3_clock.spef MARGIN=8 FLOW_HOME=$(FLOW_HOME) \
 	CORNER=$(1) MODE=$(2) LIB_FILES="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" OUT=$(ECO_HOLD)/$(1)_$(2).txt $(3) \
 	openroad -exit -no_init -threads 2 flow/eco_hold_list.tcl > $(ECO_HOLD)/$(1)_$(2).log 2>&1
-eco: route
-	$(call staged,eco,flow/eco.tcl flow/eco_hold_list.tcl $(SDC) $(STAMPS)/route $(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_4_eco.odb,\
+eco: eco-clock
+	$(call staged,eco,flow/eco.tcl flow/eco_hold_list.tcl flow/eco_session.tcl flow/eco_route.tcl $(SDC) $(STAMPS)/eco_clock $(RESULTS)/5_3_clock.odb,$(RESULTS)/5_4_eco.odb,\
 		set -o pipefail && rm -rf $(ECO_HOLD) && mkdir -p $(ECO_HOLD) && \
 		{ $(call ECO_HOLD_LIST,fast,func) || { tail $(ECO_HOLD)/fast_func.log; false; }; } && \
 		{ $(call ECO_HOLD_LIST,fast,shift) & $(call ECO_HOLD_LIST,slow,shift) & \
@@ -125,7 +145,7 @@ eco: route
 		{ $(call ECO_HOLD_LIST,slow,func,SETUP_FROM="$(ECO_HOLD_FILES)" SETUP_OUT=$(ECO_HOLD)/setup.txt) || \
 		  { tail $(ECO_HOLD)/slow_func.log; false; }; } && \
 		grep -h '^eco_hold_list' $(ECO_HOLD)/*.log && \
-		ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_4_eco.odb \
+		ECO_IN=$(RESULTS)/5_3_clock.odb ECO_OUT=$(RESULTS)/5_4_eco.odb \
 			ECO_HOLD_LISTS="$(foreach c,fast slow,$(foreach m,func shift,$(c):$(ECO_HOLD)/$(c)_$(m).txt))" \
 			ECO_SETUP_LIST=$(ECO_HOLD)/setup.txt SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 			openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log)

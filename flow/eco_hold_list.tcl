@@ -1,45 +1,16 @@
 # Inputs short of hold on the routed wires, one corner and mode a session
 #   ODB=... LIB_FILES="..." CORNER=fast|slow MODE=func|shift SPEF=... OUT=... MARGIN=ps
 #   [SETUP_FROM="lists..." SETUP_OUT=...] openroad -exit -no_init eco_hold_list.tcl
-# The timer is given one corner's Liberty only: with two corners in one session the
-# fast corner's hold read up to 28 ps better than sign-off's on the same wires.
-# SPEF is the routed database's extraction; it is made here when the file is not
-# there yet, since the extraction does not depend on the corner. OUT gets a line
+# The session (one corner's Liberty, the extraction made when SPEF is not there yet)
+# is flow/eco_session.tcl. OUT gets a line
 # "pin slack kind" for each endpoint with less than MARGIN of hold slack: kind "si"
 # for a scan input, "data" for another input whose worst path starts at a register.
 # Inputs fed from a port are printed and left: the lane inputs have their own
 # matched delays. With SETUP_FROM, SETUP_OUT gets "pin slack" for the setup of each
 # data input in those lists, in this session's corner and mode.
 
-foreach name {ODB LIB_FILES CORNER MODE SPEF OUT MARGIN} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "eco_hold_list: $name is not set"
-  }
-}
-foreach file [concat $::env(ODB) $::env(LIB_FILES) constraints/$::env(MODE).sdc] {
-  if {![file exists $file]} {
-    error "eco_hold_list: $file is missing"
-  }
-}
-
-set platform $::env(FLOW_HOME)/platforms/asap7
-source $platform/liberty_suppressions.tcl
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(ODB)
-source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/$::env(MODE).sdc
-
-if {![file exists $::env(SPEF)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(SPEF).[pid]
-  file rename -force $::env(SPEF).[pid] $::env(SPEF)
-}
-# the timer sees the extraction only once it is read back
-read_spef $::env(SPEF)
+set ::eco_session_needs MARGIN
+source [file join [file dirname [info script]] eco_session.tcl]
 
 set margin $::env(MARGIN)
 set out [open $::env(OUT).[pid] w]

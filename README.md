@@ -149,7 +149,23 @@ stage.
 
 ## The ECO
 
-`flow/eco.tcl` is the scripted last stage before GDS: `make final` takes its
+Two scripted stages edit the routed database before GDS, each rerouting only
+the nets that it touched (`flow/eco_route.tcl`). The first,
+`flow/eco_clock.tcl` (`make eco-clock`, `5_3_clock.odb`), mends the clock
+tree from the extracted routed wires (`flow/eco_clock_list.tcl`, one corner
+a session): every clock net with a register pin over 55 ps of slew at TT,
+where sign-off judges it, is split by location when its loads lie more than
+80 um apart, each distant group behind a buffer at its centre, or else gets
+a bigger driver; then registers earlier than the latest one less 70 ps get
+a delay buffer on their clock pin. Each edit is judged by what it changes in
+the placement estimate, added to the extracted figure. On run r17's routed
+database it split two nets (the standby leaf that reached three port enable
+flops across the die, and tracker 0's notice leaf), sized up twelve drivers
+and padded the four ring-open flops at the root: core_clk skew went from
+87.9 to 61.3 ps and the worst register clock slew at TT from 141.5 to
+55.1 ps (run r18, [runs/r18_clock_eco.rst](runs/r18_clock_eco.rst)).
+
+`flow/eco.tcl` is the second and last stage before GDS: `make final` takes its
 database (`5_4_eco.odb`). Its edits are a list (`ECO_EDITS`): drivers sized up
 for slew, buffers on scan ports without one, delay cells at scan inputs short
 of hold, and a delay chain ahead of the lane capture flops, which is kept but
