@@ -22,16 +22,16 @@ mrc,bench_reset_mon_phase_points,48
 mrc,bench_unheld_latency_max_cycles,7
 mrc,bench_workload_window_end_ns,26739.4
 mrc,bench_workload_window_start_ns,1739.38
-mrc,cell_area_um2,7593.98
+mrc,cell_area_um2,7598.78
 mrc,core_area_um2,20165.9
 mrc,die_area_um2,21395.9
 mrc,excepted_endpoints,564
 mrc,exceptions,13
-mrc,hold_slack_ns,0.007798
+mrc,hold_slack_ns,0.008053
 mrc,max_delays_ns,1.25
 mrc,period_ns,1.25
-mrc,power_mw,32.6085
-mrc,setup_slack_ns,0.03271
+mrc,power_mw,32.6264
+mrc,setup_slack_ns,0.031288
 mrc,synth_cells,49693
 mrc,timed_endpoints,34884
-mrc,wire_length_um,350199
+mrc,wire_length_um,350050
