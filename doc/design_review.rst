@@ -268,7 +268,9 @@ post alone 21,245).
      - The balancing step pads each early branch at its own top, from the
        root down, so the root cluster and the east column get delay cells
        of their own.
-     - core_clk skew and insertion in ``make clock-figures``
+     - core_clk skew and insertion in ``make clock-figures`` (run r17:
+       87.9 ps, the root's enable flops about 30 ps early; run r18, after
+       the clock ECO padded them: 61.3 ps)
    * - H4
      - The enable budget of 950 ps left out the setup uncertainty, OCV, the
        flop's clock-to-output time and the latest launch. Recomputed it is

@@ -273,11 +273,15 @@ gated nets now run from the root to their units). The ``--record`` run wrote
 these figures to ``runs/signoff.csv``; release 1.0's are in that file at
 90e4b65.
 
+Afterwards
+----------
+
+The skew and clock slew misses were mended by a clock ECO on r17's routed
+database (run r18, record ``r18_clock_eco``), whose database became release
+1.1 at 17.4% (1.418 against 8.160 mW).
+
 Not done
 --------
 
-* The release of 1.1: the skew miss and the sign-off record stand first.
-* The hand-off views, lane report and integration notes are still those of
-  release 1.0 (r15).
 * The root and standby branch were not taken further down (smaller root
   buffers, standby leaves), nor the SLVT leakage of the gated subtrees.

@@ -259,4 +259,13 @@ record beside this file.
      -
      - 58,401 / 7,590 um2 (global route)
      - ``r16_standby``
-
+   * - r18, 1.1, clock ECO on r17's routing
+     - 493edf7
+     - GDS, whole sign-off
+     - +31.3 (sign-off)
+     - 0
+     - +8.1 FF (sign-off)
+     - 0
+     - 0
+     - 58,483 / 7,599 um2
+     - ``r18_clock_eco``
