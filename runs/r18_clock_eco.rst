@@ -167,6 +167,28 @@ worst hold +156.1 ps at FF (r17 +155.7 ps). The ring gates of rings 5 to 7
 lost 1.4 to 1.5 ps of setup; sign-off's worst path, to ring 6's gate,
 starts at the core reset's register, not at a ring-open flop.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN_NAME=r18`` wrote the views of this database
+(``build/handoff/MANIFEST.txt``, excerpt):
+
+.. code-block:: text
+
+   Run         r18
+   Database    6_final.odb (sha256 d8f90a45f9df18fa)
+   GDS         6_final.gds (sha256 2931fba452a7bb1c)
+   mrc.lef                abstract, LEF        919a229d9048f82f
+   mrc.v                  netlist, Verilog     71ac9e97aea67d87
+
+``make handoff-check``: all six models agree with the block, 1,063 values in
+``func`` and 1,076 in ``shift``, worst 1.6 ps (``hdr_ready``, SS).
+``make handoff-lanes`` and ``make lane-report`` rewrote
+``doc/phy_lane_timing.txt`` and ``doc/lane_timing.txt``; every lane meets its
+window at every corner in both modes. The own scripts on the final database
+(four-state 0, two-state 0 of 8, gated flops 95.14%, SLVT share 11.87%, scan
+shift 21 of 21) and their bad inputs passed.
+
 Sign-off
 --------
 
@@ -183,4 +205,22 @@ them:
    SIGNOFF FAIL mrc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The rows were removed (493edf7), and the record's figures are in
-``runs/signoff.csv`` (f27ad7e).
+``runs/signoff.csv`` (f27ad7e). After the IR feed points were regenerated
+from this database (2e9559b), a second whole run with ``--record``
+(``build/signoff/r18b``) ended
+
+.. code-block:: text
+
+   SIGNOFF PASS mrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same recorded figures and an IR drop of 1.331% on VSS (9.32 mV)
+and 1.326% on VDD.
+
+On the same tree, ``signoff run signoff/mrc.toml --release``
+(``build/signoff/r18_release2``) ended
+
+.. code-block:: text
+
+   SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the database of r18 became release 1.1 (commit 2e9559b).

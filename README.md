@@ -11,7 +11,7 @@ rank's requests meanwhile. It is one flat level, `mrc`, in ASAP7 at an
 
 ![Floorplan of mrc: the hold ring pairs across the middle, the trim tables in a column at the east edge, cells coloured by unit, ports by edge](doc/floorplan.png)
 
-The picture is the routed database of run r17 (revision 1.1), drawn by `make pictures`,
+The picture is the routed database of run r18 (release 1.1), drawn by `make pictures`,
 which also writes [doc/clock_top.png](doc/clock_top.png) (the core_clk tree
 from the pin to the first clock gates) and [doc/layout.png](doc/layout.png)
 (the routed GDS, M4 to M7). Cells that synthesis left unnamed take the unit
@@ -19,77 +19,89 @@ of the named cells on their nets.
 
 ## Status
 
-**Release 1.0** is the release, at commit 90e4b65 (the flow and RTL that
-built the release database). The routed, extracted design of run r15 went
-through a whole `signoff run` in both modes at SS, TT and FF, with `--record`
-and with `--release`; both ended:
+**Release 1.1** is the release, at commit 2e9559b (the flow, RTL and
+sign-off configuration that built and judged the release database, run r18;
+the commits after it change only documents). It moves the 57 unit and SRAM gates
+to the root of the core_clk tree for standby power (record
+[runs/r16_standby.rst](runs/r16_standby.rst)) and mends the routed tree's
+clock slew and skew by a scripted clock ECO (record
+[runs/r18_clock_eco.rst](runs/r18_clock_eco.rst)). The routed, extracted
+design of run r18 went through a whole `signoff run` in both modes at SS,
+TT and FF, with `--record` and with `--release`:
 
 ```
 SIGNOFF PASS mrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-Its database is rebuilt by `git checkout 90e4b65` and `make signoff` on 8
-threads (about three hours); `6_final.odb` then has sha256
-78e5ad887b258ae0. A clean checkout of fe5997a (the same flow and RTL) did so
-bit for bit in this revision's work, and sign-off's power check gave the
-release's idle figures again (2.416 against 8.649 mW, 27.9%). One own target
-of release 1.0 stays open: the idle ratio, 27.9% against 15%.
+Its `6_final.odb` has sha256 d8f90a45f9df18fa and its GDS 2931fba452a7bb1c.
+Both came out bit for bit the same from a second build of the ECO and final
+stages in a copy of the flow folder. `make signoff` on 8 threads from a
+checkout of the release commit builds it; every stage before the ECOs had
+the same input contents as in run r17 (the content stamps matched), but a
+rebuild of 1.1 from an empty build folder was not run. The flow's
+stages took about 2 h 35 min in runs r17 and r18 together (synthesis to
+routing in r17, the two ECO stages and the final stage in r18), and the
+hand-off, own scripts and sign-off about an hour more.
 
-**Revision 1.1** (standby power) is at HEAD and is not released. It moves the
-57 unit and SRAM gates to the root of the core_clk tree (record
-[runs/r16_standby.rst](runs/r16_standby.rst)). Its routed database of run
-r17 (commit ca8f741) has, in the project's own scripts, standby power at
-17.3% of full load (1.410 against 8.142 mW, sign-off's power check at TT;
-1.0: 2.416 against 8.649 mW). Of the own targets run on it (clock figures,
-scan shift, four-state and two-state resets, gated flops, SLVT share) all
-are met except the core_clk skew, 87.9 ps
-against 80 ps: four ring-open enable flops at the root sit 30 ps ahead of the
-rest and one register behind a balancing buffer 6 ps behind, while the other
-7,080 registers lie within 49 ps (282 to 331 ps, sign-off's extraction).
-The skew fix is an ECO round on the routed database that did not fit in this
-work. A whole `signoff run signoff/mrc.toml --record` on the r17 database
-ended `SIGNOFF FAIL mrc (not signed off): 27 passed; failed: clocks`: 13
-clock pins see up to 141.5 ps of slew against 60 ps at TT, below one leaf
-buffer of the builder that drives flops 105 um apart. These misses are listed in
-[signoff/pending](signoff/pending), and `runs/signoff.csv` holds r17's
-recorded figures. The table below is release 1.0's (run r15).
+One own target stays open: the idle ratio, 17.4% against 15% (1.418 against
+8.160 mW, sign-off's power check at TT; release 1.0: 27.9%). What runs in
+standby is the root and standby branch (0.365 mW), the logic, hold buffers
+and leakage on the always-on paths (0.385 mW), the monitor lanes (0.219 mW),
+the free-running flops (0.177 mW) and the update lane clock and registers
+(0.094 mW); it is listed in [signoff/pending](signoff/pending). Every other
+target that release 1.0 met is met. Figures that moved towards their limits
+against 1.0: setup +31.3 against +49.9 ps, core_clk skew 61.3 against 42.0
+ps and insertion 337.6 against 316.4 ps, the unit gates' clock-gating setup
++31.3 (now at the root) against +307.3 ps, and 58,483 against 56,869 cells.
+
+**Release 1.0** (commit 90e4b65, run r15, `6_final.odb` sha256
+78e5ad887b258ae0) stays buildable: `git checkout 90e4b65` and `make
+signoff` on 8 threads (about three hours). A clean checkout of fe5997a (the
+same flow and RTL) rebuilt it bit for bit, and sign-off's power check gave
+its idle figures again (2.416 against 8.649 mW, 27.9%). Its sign-off ended
+`SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults` with `--release`; its target table is in the README
+of be283af.
+
+The table is release 1.1's (run r18, database of commit 493edf7, flow and
+RTL unchanged up to the release commit).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in func and shift | WNS >= 0 at SS, TT, FF | +49.9 ps SS (sign-off) | r15, 90e4b65 |
-| Hold in func and shift | >= 0 | +23.2 ps SS, +15.2 ps TT, +7.4 ps FF (sign-off; r07: -18.1 ps FF) | r15, 90e4b65 |
-| Lane capture hold in shift | >= 0 | 15.3 to 60.2 ps at every corner (lane report; r06: -204.4 ps) | r15, 90e4b65 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | r15, 90e4b65 |
-| Clock slew at register pins | 60 ps | 54.3 ps at TT, 0 of 7,929 pins over (r07: 111.3 ps) | r15, 90e4b65 |
-| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r15, 90e4b65 |
-| Final netlist against synthesized netlist (equiv) | proved | proved | r15, 90e4b65 |
-| Final netlist against the RTL (rtl) | proved | 8,071 of 8,075 registers' next states proved, 0 differences in 64 random runs | r15, 90e4b65 |
-| Clock-domain crossings | listed and structured | pass | r15, 90e4b65 |
-| Bench on both netlists (gatesim) | pass | pass | r15, 90e4b65 |
-| Static IR drop per rail, bumps as feed points | 3% | 1.375% (9.6 mV) | r15, 90e4b65 |
-| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, r15 |
-| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, r15 |
-| Oldest held request, drift injection at the slowest ready | 700, 730, 760 cycles | 460, 458, 453 | bench `drift`, r15 |
-| Hold start and last code inside each rank's refresh | 236 cycles | hold ends by 169, last code by 166 | bench `drift`, r15 |
-| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, r15 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r15 |
-| Cells (estimate 50,000) | nearest 50,000 | 50,307 synthesized, 56,869 placed | r15 |
-| Die area | at most 21,600 um2 | 21,561 um2 | r15 |
-| core_clk insertion at SS | 350 ps | 316.4 ps | r15, routed, `make clock-figures` |
-| core_clk skew at SS | 80 ps | 42.0 ps | r15, routed, `make clock-figures` |
-| Unit gate clock-gating setup at SS | >= 0 | +307.3 ps | r15, routed, stage figures |
-| upd_clk insertion to its pins | 420 ps | 370.4 to 371.6 ps | r15, routed |
-| Monitor lane capture skew | 60 ps | 5.0 to 14.6 ps | r15, routed |
-| Update lane pin skew | 80 ps | 9.0 to 14.8 ps | r15, routed |
-| Idle standard-cell power against full load | <= 15% | 27.9% (2.416 against 8.649 mW, TT, miss) | r15, sign-off's power check |
-| Flops behind clock gates | >= 90% | 94.3% (final netlist) | r15 |
-| SLVT share of instances | <= 32% | 13.25% (final netlist) | r15 |
-| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r15 |
-| No control output unknown after reset (four-state) | 0 | 0 | r15 |
-| Outputs differing after reset from random starts (two-state) | 0 | 0 of 8 runs | `make two-state-reset`, r15 |
-| Hand-off models against the block | within 15 ps, every port | 1,063 and 1,076 values, worst 2.1 ps | `make handoff-check`, r15 |
-| Utilization at floorplan | 52% | 52.3%; 55.7% routed | p1, r15 |
+| Setup in func and shift | WNS >= 0 at SS, TT, FF | +31.3 ps SS (sign-off) | r18 |
+| Hold in func and shift | >= 0 | +10.8 ps SS, +11.1 ps TT, +8.1 ps FF (sign-off; r07: -18.1 ps FF) | r18 |
+| Lane capture hold in shift | >= 0 | 18.3 to 58.8 ps at every corner (lane report; r06: -204.4 ps) | r18 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | r18 |
+| Clock slew at register pins | 60 ps | 55.1 ps at TT, 0 of 7,866 pins over (r17: 141.5 ps) | r18 |
+| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r18 |
+| Final netlist against synthesized netlist (equiv) | proved | proved | r18 |
+| Final netlist against the RTL (rtl) | proved | 7,945 of 7,949 registers' next states proved, 0 differences in 64 random runs | r18 |
+| Clock-domain crossings | listed and structured | pass | r18 |
+| Bench on both netlists (gatesim) | pass | pass | r18 |
+| Static IR drop per rail, bumps as feed points | 3% | 1.331% (9.3 mV, VSS; VDD 1.326%) | r18 |
+| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, r18 |
+| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, r18 |
+| Oldest held request, drift injection at the slowest ready | 700, 730, 760 cycles | 460, 458, 453 | bench `drift`, r18 |
+| Hold start and last code inside each rank's refresh | 236 cycles | hold ends by 169, last code by 166 | bench `drift`, r18 |
+| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, r18 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r18 |
+| Cells (estimate 50,000) | nearest 50,000 | 49,693 synthesized, 58,483 routed | r18 |
+| Die area | at most 21,600 um2 | 21,396 um2 | r18 |
+| core_clk insertion at SS | 350 ps | 337.6 ps | r18, routed, `make clock-figures` |
+| core_clk skew at SS | 80 ps | 61.3 ps (r17: 87.9 ps) | r18, routed, `make clock-figures` |
+| Unit gate clock-gating setup at SS | >= 0 | +31.3 ps, hold +156.1 ps at FF | r18, routed, `make root-gates` |
+| upd_clk insertion to its pins | 420 ps | 332.5 to 338.6 ps | r18, routed |
+| Monitor lane capture skew | 60 ps | 2.0 to 14.3 ps | r18, routed, lane report |
+| Update lane pin skew | 80 ps | 3.4 to 14.4 ps | r18, routed, lane report |
+| Idle standard-cell power against full load | <= 15% | 17.4% (1.418 against 8.160 mW, TT, miss) | r18, sign-off's power check |
+| Flops behind clock gates | >= 90% | 95.14% (final netlist) | r18 |
+| SLVT share of instances | <= 32% | 11.87% (final netlist) | r18 |
+| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r18 |
+| No control output unknown after reset (four-state) | 0 | 0 | r18 |
+| Outputs differing after reset from random starts (two-state) | 0 | 0 of 8 runs | `make two-state-reset`, r18 |
+| Hand-off models against the block | within 15 ps, every port | 1,063 and 1,076 values, worst 1.6 ps | `make handoff-check`, r18 |
+| Utilization at floorplan | 52% | 52.3%; 56.0% routed | r18 |
 
 Setup and hold are sign-off's figures (extracted parasitics, 5% OCV). The
 SRAM timing rests on derived slow and fast views, so every figure that
@@ -180,23 +192,25 @@ reproduces the routed database with 0 violations.
 
 ## Known weaknesses
 
-- The idle ratio is 17.3% against 15% at HEAD (run r17) and 27.9% in
+- The idle ratio is 17.4% against 15% in release 1.1 (run r18) and 27.9% in
   release 1.0, after four attempts (r06 29.3%, the r06 tree with smaller
-  padding 25.6%, r07 28.0%, r17 17.3%). What is left runs in standby by
-  design: the root and standby branch (0.357 mW), the monitor lanes, the
-  free-running flops and the logic on their paths.
-- At HEAD the core_clk skew is 87.9 ps against 80 ps (r17), from four
-  enable flops at the root and one register behind a balancing buffer; the
-  fix is an ECO edit that has not been made.
-- Hold at FF is met by 7.4 ps (lane 2, capture flop to gated FIFO). Flat
+  padding 25.6%, r07 28.0%, r17 17.3%; r18 is r17 with the clock ECO). What
+  is left runs in standby by design: the root and standby branch (0.365 mW),
+  the monitor lanes, the free-running flops and the logic on their paths.
+  Smaller root buffers and standby leaves were not tried.
+- The clock ECO judges its edits by the placement estimate. On trim table
+  3's SRAM clock pin it predicted 40.7 ps at TT and the routed wires read
+  60.3 ps; sign-off holds register pins, not SRAM clock pins, to 60 ps, and
+  the cause was not looked into (r18).
+- Hold at FF is met by 8.1 ps (sequencer beat register to update lane 3). Flat
   timing at a top can read hold inside a block a few picoseconds worse than
   the block alone, so a top should time the block flat once.
-- The last hold misses are mended by the ECO (r15: 51 delay cells) rather
+- The last hold misses are mended by the ECO (r18: 76 delay cells) rather
   than by the flow's repair, which works from placement and global-route
   estimates with both corners in one session; on r07's routed wires such a
   session read the FF hold 28 ps better than sign-off did.
-  The ECO leaves inputs fed from ports (47 under 8 ps at FF in r15, all met
-  in sign-off) to the port budgets.
+  The ECO leaves inputs fed from ports to the port budgets (none under 8 ps
+  in r18; 47 at FF in r15, all met in sign-off).
 - The tree's upper levels are the builder's. A designed trunk with a hub and
   taps put the registers 30 ps later than the builder's levels and was
   dropped (r07).
@@ -274,12 +288,12 @@ SDC of each mode and a manifest), checks the models against the block
 (`make handoff-lanes`), writes the lane report (`make lane-report`), runs
 the own target scripts on the final database (four-state, two-state reset,
 gated flops, SLVT share, scan shift, clock figures, idle power and its
-breakdown, each with its bad input), and then the whole `signoff run`. It takes about three hours on 8 threads and is
+breakdown, each with its bad input), and then the whole `signoff run`. It takes about three and a half hours on 8 threads and is
 not part of CI. It ends with a list of what failed, and exits 1 until the
-design is signed off and every own target is met; at release 1.0 that leaves idle-power, and at HEAD idle-power and clock-figures (run r17). `make bumps` regenerates the IR drop's feed points in
+design is signed off and every own target is met; at releases 1.0 and 1.1 that leaves idle-power. `make bumps` regenerates the IR drop's feed points in
 `signoff/mrc_bumps.toml` from the final database.
 
-A clean clone of b01d767, updated to 90e4b65 before its routing stage (the
+For release 1.0, a clean clone of b01d767, updated to 90e4b65 before its routing stage (the
 stages up to the clock tree have the same inputs at both commits), ran
 `make signoff` on 8 threads in about three hours. It rebuilt the release
 database bit for bit (6_final.odb sha256 78e5ad887b258ae0, as in
