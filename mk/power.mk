@@ -73,3 +73,27 @@ root-gates-fails:
 	if [ $$status -ne 0 ] && grep -q '^root_gates: error: found 0 root gates, expected 57' $(BUILD)/checks/root_gates_placed.log; then \
 		echo "root-gates-fails: the placed database, without root gates, was refused"; \
 	else tail -3 $(BUILD)/checks/root_gates_placed.log; echo "root-gates-fails: expected a refusal naming 0 root gates, got $$status"; exit 1; fi
+
+# Hold buffers by the path they sit on, and standby power by what toggles it, of the
+# last idle-power measurement
+HOLD_ODB ?= $(RESULTS)/6_final.odb
+.PHONY: hold-buffers hold-buffers-fails standby-breakdown
+hold-buffers:
+	@mkdir -p $(POWER_BUILD)
+	ODB=$(HOLD_ODB) IDLE=$(POWER_BUILD)/idle/power/instances.tsv WORKLOAD=$(POWER_BUILD)/workload/power/instances.tsv \
+		OUT=$(POWER_BUILD)/hold_buffers.txt CLASSES=$(POWER_BUILD)/hold_classes.tsv \
+		openroad -exit -no_init -threads 4 scripts/hold_buffers.tcl
+	@cat $(POWER_BUILD)/hold_buffers.txt
+
+standby-breakdown: hold-buffers
+	$(PYTHON) scripts/standby_breakdown.py $(POWER_BUILD)/idle/layout/final.v $(POWER_BUILD)/idle/power/instances.tsv \
+		$(POWER_BUILD)/workload/power/instances.tsv $(POWER_BUILD)/hold_classes.tsv
+
+# The classification must stop on a missing power table
+hold-buffers-fails:
+	@mkdir -p $(BUILD)/checks
+	@ODB=$(HOLD_ODB) IDLE=$(BUILD)/checks/no_such_table.tsv openroad -exit -no_init -threads 4 scripts/hold_buffers.tcl \
+		> $(BUILD)/checks/hold_buffers_bad.log 2>&1; status=$$?; cat $(BUILD)/checks/hold_buffers_bad.log; \
+	if [ $$status -eq 2 ] && grep -q 'no_such_table.tsv is missing' $(BUILD)/checks/hold_buffers_bad.log; then \
+		echo "hold-buffers-fails: the missing table was refused"; \
+	else echo "hold-buffers-fails: expected exit 2 on the missing table, got $$status"; exit 1; fi
