@@ -299,3 +299,182 @@ post alone 21,245).
        post into a free slot or in reset in both.
      - ``make lockstep`` (the 1.0 and 1.1 blocks side by side, every output
        compared in every cycle); locked bench, coverage and mutants
+
+Review of revision 1.2
+----------------------
+
+Revision 1.2 recovers area and standby power. The scan chains are ordered by
+the built clock tree, the top of the core_clk tree is sized to its load, the
+16 data capture flops of each lane load only on a beat behind a gate on the
+lane's valid pin, and the intake's input gate opens on ``hdr_valid`` with the
+ready credit. The direction was first checked on five points (Q1 to Q5). The
+two RTL changes were then reviewed from the requirements and the
+specification alone, before the RTL changed (I1 to I9). The reviewer ran both
+changes as patched modules beside the 1.1 modules in Icarus with four-state
+values. The lane bench covered four seeds of 150,000 ``mon_clk`` edges with
+265,455 beats, 155,513 of them on consecutive edges, 114,468 drops, 168 beats
+at the first edge after a reset and 26,026 edges with ``scan_en`` high, and
+found no mismatch; a copy whose gate took ``capture_valid`` as its enable failed
+at its first beat. The intake bench covered three seeds of 300,000 cycles
+with 153,548 headers, 280 of them after more than 1,000 quiet cycles and
+19,782 in the cycle in which ``hdr_ready`` rose, and found no mismatch; a copy
+enabled by ``input_valid | rst`` gave 18,302 mismatches. The enable timing
+figures below were estimated from arrivals on r18's database and the kit's
+tables; no patched netlist was timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - An order by clock alone would put a rising-edge flop ahead of a
+       falling-edge one. Chain 20 holds the update lanes' falling-edge output
+       registers and the rising-edge ``upd_reset`` flops, and a falling-edge
+       flop behind a rising-edge one loses the bit shifted on that edge.
+     - high
+     - In every domain the falling-edge flops come first and the clock order
+       applies inside each edge.
+     - scan shift check at 21 of 21 on the routed database
+   * - Q2
+     - A larger hold margin at the tree gives back the buffers that the
+       chain order removes: two neighbours on one leaf net have only about
+       26 to 31 ps of shift hold slack at FF (kit's tables).
+     - medium
+     - The margin stays at 10 ps at the tree unless the tree's own estimate,
+       compared by class with sign-off's extraction of the routed database,
+       shows another figure; the routed ECO fixes the rest.
+     - hold buffers by class after the tree and after the ECO; sign-off
+       hold at FF
+   * - Q3
+     - The tree hooks stop unless each capture flop's clock pin is on a
+       ``mon_clk`` pin net, then hang all 17 flops on one buffer at the pins.
+       A gate in front of 16 of them would either stop the stage or be
+       bypassed when the flops are reconnected.
+     - high
+     - The capture buffer at the pins drives the data gate and the valid
+       flop's matched clock cell; the flops hang on their outputs, and the
+       hooks detach and place the gate with the flops.
+     - clock-tree stage log; lane report; standby breakdown after the tree
+   * - Q4
+     - In shift the lane inputs may change right at the pin edge, and the
+       flow's hold repair reads only the functional constraints. A gate
+       enable taken from the valid input buffer ahead of the matched delay
+       cells misses hold at that edge.
+     - high
+     - The enable gets the same delay chain as the valid input, and the
+       enable pins join the capture hold figures of the lane report.
+     - sign-off's shift timing; lane report capture hold at SS and FF
+   * - Q5
+     - An ICGx1 on 16 flop clock pins gives about 100 ps of clock slew at TT
+       and about 82 ps of delay at SS, against about 24 ps for the same
+       cell on the valid flop alone (kit's tables), so the capture skew would
+       pass 60 ps.
+     - high
+     - The data gate is sized to its load, and the valid flop's clock cell is
+       matched to it by measured arrival at SS, TT and FF; all 68 capture
+       clock pins stay in the slew check.
+     - lane report capture skew at every corner; sign-off's clock slew check
+   * - I1
+     - Synthesis puts the lane gate's enable on the valid capture flop's D
+       net, right behind the input buffer, while the matched delay cell
+       stands only at each flop's D pin. In shift at FF ``mon_validK``
+       reaches the enable at 11.6 to 13.7 ps and the gate's clock at 18.9 to
+       21.5 ps; with 8 ps of uncertainty the enable's hold slack is about
+       -4 to -6 ps (estimate). The capture hold loop looks only at D pins,
+       and the ECO leaves port-fed inputs alone.
+     - high
+     - The enable is taken from the end of the valid input's delay chain
+       (about +24 to +27 ps at FF, estimate), and the four enable pins join
+       the capture hold loop and the lane report (as Q4).
+     - sign-off's shift timing at FF and SS; lane report capture hold with
+       the enable pins
+   * - I2
+     - Three scripts take the first cell with a CLK pin on a lane input's
+       net as its capture flop. The tree hook would find 72 cells for 68
+       and stop (FLW 963), and then FLW 967, since the data flops no longer
+       hang on a ``mon_clk`` pin net. The clock figures would compare the
+       data flops with the gate's clock pin, early by the gate's own delay.
+       The lane report would take the gate's clock as the valid input's.
+     - medium
+     - Clock gates are skipped in the capture register search, which counts
+       68 flops and four gates; the hooks build the structure of Q3.
+     - clock-tree stage log; capture skew over exactly 17 flops a lane;
+       a bad case with a gate on the valid net
+   * - I3
+     - A closed gate holds its output low, so the data flops' master
+       latches stay open and follow the noise on their D pins (SDFHx1 at
+       TT: 0.145 per rising D and 0.397 per falling D with the clock low,
+       against -0.033 and 0.049 with it high). The input buffers and the 64
+       delay cells keep toggling.
+     - low
+     - The saving is counted as the 64 capture clock pins, their outputs and
+       the FIFO word inputs that they feed; the D-side power stays in the
+       budget.
+     - sign-off's power check and the standby breakdown by group
+   * - I4
+     - In 1.1 the input gate clocks two leaf gates whose enable is the
+       accept, so the input data flops already load only on an accepted
+       header. The change stops only ``input_clk`` and two gate clock pins.
+       Its timing holds: enable setup at SS is about +270 ps (1,250 - 680 -
+       38 - 34 gate setup - 86 early gate clock - 111 pin to gate - 30),
+       and hold is safe because the gate's clock is early.
+     - low
+     - Kept only where the standby breakdown shows a gain (about 0.016 mW
+       estimated).
+     - standby breakdown by group; root and leaf gate slack report
+   * - I5
+     - ``scan_out`` is not constant with ``scan_en`` low. In r18 lane 3's
+       chain ends on ``capture_data[15]``, so ``scan_out[19]`` follows
+       ``mon_data3[15]`` on every edge in 1.1 and holds between beats in 1.2.
+       The RTL ties the scan outputs low, so the lock-step check cannot see
+       it.
+     - low
+     - The specification states that ``scan_out`` has no defined value with
+       ``scan_en`` low and lies outside the lock-step claim.
+     - none beyond the specification
+   * - I6
+     - ``make lockstep`` compares against 1.0, never sends beats on
+       consecutive edges, never fills a FIFO and compares no lane or intake
+       registers. A capture data flop compared "on a beat" must be compared
+       after the edge on which ``capture_valid`` becomes 1, not while the pin
+       is high.
+     - low
+     - The check compares against 1.1, adds phases that break the beat rate,
+       compares ``write_gray``, ``drop_gray``, ``fifo_words`` and
+       ``input_data`` in every cycle and ``capture_data`` when
+       ``capture_valid`` is 1, and must catch a patch whose lane gate takes
+       ``capture_valid`` as its enable.
+     - ``make lockstep`` and its failing case
+   * - I7
+     - The specification would be wrong in three places: the capture flops
+       are no longer all on the free lane clock, the input gate no longer
+       follows ``hdr_ready`` alone, and ``capture_data`` keeps the last
+       beat's data through a lane reset. No gate misses a reset: no reset
+       acts on ``capture_data``, and the intake gate keeps its reset term
+       (R4 holds).
+     - low
+     - The clock gating, standby branch and reset sections change with the
+       RTL.
+     - review of the specification with the RTL change
+   * - I8
+     - Lane capture against 1.1: power-up at X and with the flops at 1, a
+       beat on the first edge after a reset, beats on consecutive edges,
+       drops, the beat right after a drop, and ``scan_en`` phases. The gate's
+       latch opens only while the clock is low, so a pin change 1,250 to
+       1,900 ps after the edge cannot glitch the gated clock.
+     - none
+     - None needed. No push read unknown data.
+     - the reviewer's lane unit bench; ``make lockstep`` for 1.2
+   * - I9
+     - Intake against 1.1: the first header after a long standby, a header
+       in the cycle in which ``hdr_ready`` rises, resets and ``scan_en``.
+       The header is registered on the same edge, so the unheld latency is
+       unchanged.
+     - none
+     - None needed.
+     - the reviewer's intake unit bench; ``make lockstep`` for 1.2
