@@ -48,8 +48,8 @@ FLOW_CONFIG := flow/config.mk
 SYNTH_INPUTS     := $(FLOW_CONFIG) flow/synth.tcl flow/synth_summary.py $(RTL) $(SDC) scripts/derive_macro_liberty.py
 FLOORPLAN_INPUTS := flow/geometry.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/channel_blockages.tcl flow/pdn.tcl \
 	flow/check_constraints.tcl flow/check_sdc.tcl flow/check_supply.tcl
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/check_place.tcl
-CTS_INPUTS       := flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/scan_procs.tcl flow/check_place.tcl
+CTS_INPUTS       := flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_order.tcl flow/scan_procs.tcl
 ROUTE_INPUTS     := flow/check_global_route.tcl
 FINAL_INPUTS     := flow/final_rc.tcl scripts/gds_fixed_time.py
 
@@ -109,21 +109,27 @@ route: cts
 # pins at TT, where sign-off judges it, and core_clk skew at SS. It reads the
 # router's own result (5_3_fillcell.odb, which ORFS copies to 5_route.odb) and writes
 # 5_3_clock.odb; its lists come from the extracted wires, one corner a session
-# (flow/eco_clock_list.tcl).
+# (flow/eco_clock_list.tcl). After the reroute, flow/eco_clock_check.tcl lists every
+# register and SRAM clock pin over 60 ps at TT on the new extraction, with the ECO's
+# prediction, and fails the stage on a register pin over 60 ps.
 ECO_CLOCK := $(WORK)/eco_clock
 ECO_CLOCK_LIST = ODB=$(RESULTS)/5_3_fillcell.odb SPEF=$(ECO_CLOCK)/5_3_fillcell.spef MODE=func FLOW_HOME=$(FLOW_HOME) \
 	CORNER=$(1) LIB_FILES="$(2)" OUT=$(ECO_CLOCK)/$(3).txt $(4) \
 	openroad -exit -no_init -threads 2 flow/eco_clock_list.tcl > $(ECO_CLOCK)/$(3).log 2>&1 || { tail $(ECO_CLOCK)/$(3).log; false; }
-ECO_CLOCK_INPUTS := flow/eco_clock.tcl flow/eco_clock_list.tcl flow/eco_session.tcl flow/eco_route.tcl constraints/func.sdc
+ECO_CLOCK_INPUTS := flow/eco_clock.tcl flow/eco_clock_list.tcl flow/eco_clock_check.tcl flow/eco_session.tcl flow/eco_route.tcl \
+	constraints/func.sdc
 eco-clock: route
 	$(call staged,eco_clock,$(ECO_CLOCK_INPUTS) $(STAMPS)/route $(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_3_clock.odb,\
 		set -o pipefail && rm -rf $(ECO_CLOCK) && mkdir -p $(ECO_CLOCK) && \
 		{ $(call ECO_CLOCK_LIST,typical,$(TYPICAL_LIBS),slew,SLEW_FLOOR=55); } && \
 		{ $(call ECO_CLOCK_LIST,slow,$(SLOW_LIBS),arrival); } && \
 		grep -h '^eco_clock_list' $(ECO_CLOCK)/*.log && \
-		ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_3_clock.odb \
+		ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_3_clock.odb PREDICTED_LIST=$(ECO_CLOCK)/predicted.txt \
 			SLEW_LIST=$(ECO_CLOCK)/slew.txt ARRIVAL_LIST=$(ECO_CLOCK)/arrival.txt SLOW_LIB_FILES="$(SLOW_LIBS)" \
-			openroad -exit -no_init -threads $(NUM_CORES) flow/eco_clock.tcl 2>&1 | tee $(LOGS)/5_3_eco_clock.log)
+			openroad -exit -no_init -threads $(NUM_CORES) flow/eco_clock.tcl 2>&1 | tee $(LOGS)/5_3_eco_clock.log && \
+		ODB=$(RESULTS)/5_3_clock.odb SPEF=$(ECO_CLOCK)/5_3_clock.spef MODE=func CORNER=typical FLOW_HOME=$(FLOW_HOME) \
+			LIB_FILES="$(TYPICAL_LIBS)" PREDICTED=$(ECO_CLOCK)/predicted.txt OUT=$(ECO_CLOCK)/check.txt \
+			openroad -exit -no_init -threads 2 flow/eco_clock_check.tcl 2>&1 | tee $(ECO_CLOCK)/check.log)
 
 # ECO on the routed database, for the last misses of sign-off. It reads the clock
 # ECO's result (5_3_clock.odb) and writes 5_4_eco.odb; the edits are the script's

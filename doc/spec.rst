@@ -685,6 +685,18 @@ The RTL has the scan ports, with ``scan_out`` tied low until stitching.
 No chain ends on the first stage of a synchronizer. The divider and the reset
 synchronizers are not scanned.
 
+Once the clock tree is built, the chains of each domain are ordered again by
+the tree. Falling-edge flops come first. Then the flops of one unit gate stay
+together, its leaf nets run from the latest clock to the earliest, and the flops
+of one leaf net follow their placement. A scan input is thus fed from a flop on
+its own leaf net wherever there is one, and where a chain passes from one leaf
+net to the next the launching flop is clocked no earlier than the capturing
+one. Each chain keeps its domain and length. The flow writes the final order to
+``4_cts_scan_chains.txt`` in its results.
+
+The value of ``scan_out`` with ``scan_en`` low is not defined. It follows the
+last flop of each chain, which may be a lane capture flop.
+
 Memories
 --------
 

@@ -458,12 +458,13 @@ while {[llength $todo] > 0} {
     }
   }
 }
-set standby_sizes {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set standby_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 foreach inst $standby_buffers {
   $inst swapMaster [[ord::get_db] findMaster [lindex $standby_sizes 0]]
 }
 estimate_parasitics -placement
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < [llength $standby_sizes]} {incr round} {
   set stepped 0
   foreach inst $standby_buffers {
     set worst 0.0
@@ -489,6 +490,41 @@ foreach inst $standby_buffers {
   dict incr standby_count [[$inst getMaster] getName]
 }
 puts "Clock tree: standby branch of [llength $standby_buffers] buffers: $standby_count"
+
+# Top of the tree sized to its load
+# The eight buffers beside the root gates drive about seven gate clock pins each
+# within a few tens of micrometres, and run on every edge in standby. Each takes
+# the smallest size that keeps its loads under 45 ps of slew at SS, then the pin
+# buffer the smallest under 55 ps. On the 1.1 tree a BUFx6f in place of each BUFx12
+# reached the gates 3 ps earlier, as the pin buffer's load fell.
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return $worst
+}
+proc size_to_load {inst sizes limit} {
+  foreach size $sizes {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    if {[worst_load_slew $inst] <= $limit} {
+      return
+    }
+  }
+}
+set top_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set top_count {}
+for {set group 0} {$group < 8} {incr group} {
+  set inst [$block findInst clk_root_$group]
+  size_to_load $inst $top_sizes 45.0
+  dict incr top_count [[$inst getMaster] getName]
+}
+size_to_load [$block findInst clk_root] [concat $top_sizes BUFx16f_ASAP7_75t_SL] 55.0
+puts "Clock tree: root buffers $top_count, pin buffer [[[$block findInst clk_root] getMaster] getName]"
 
 proc mean_arrival {pins} {
   set sum 0.0
@@ -977,6 +1013,9 @@ dict for {lane names} $::mrc_capture_flops {
     $lane [expr {$choice < 0 ? "no delay cell" : [join [lindex $delay_options $choice] " and "]}] \
     [capture_hold $pins fast] [capture_hold $pins slow] [capture_setup $pins]]
 }
+
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
 
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/4_cts_setup_before_repair.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/4_cts_hold_before_repair.rpt

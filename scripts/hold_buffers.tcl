@@ -1,5 +1,5 @@
 # Hold buffers of mrc by the path they sit on, with their power in the idle and workload windows
-#   ODB=... [IDLE=...] [WORKLOAD=...] [OUT=...] [CLASSES=...] openroad -exit -no_init -threads 4 scripts/hold_buffers.tcl
+#   ODB=... [IDLE=...] [WORKLOAD=...] [POWER=none] [OUT=...] [CLASSES=...] openroad -exit -no_init -threads 4 scripts/hold_buffers.tcl
 
 proc fail {message} {
   puts "hold_buffers: error: $message"
@@ -12,6 +12,10 @@ if {![info exists ::env(ODB)] || $::env(ODB) eq ""} {
 set tables [dict create \
   idle [expr {[info exists ::env(IDLE)] ? $::env(IDLE) : "build/power/idle/power/instances.tsv"}] \
   workload [expr {[info exists ::env(WORKLOAD)] ? $::env(WORKLOAD) : "build/power/workload/power/instances.tsv"}]]
+# A tree database has no power tables of its own: POWER=none counts only
+if {[info exists ::env(POWER)] && $::env(POWER) eq "none"} {
+  set tables [dict create]
+}
 foreach path [concat $::env(ODB) [dict values $tables]] {
   if {![file readable $path]} {
     fail "$path is missing"
@@ -301,7 +305,11 @@ dict for {name class} $buffer_class {
   foreach window {idle workload} {
     set key "$class $window"
     set sum [expr {[dict exists $totals $key] ? [dict get $totals $key] : 0.0}]
-    dict set totals $key [expr {$sum + [dict get $power $window $name]}]
+    if {[dict exists $power $window $name]} {
+      dict set totals $key [expr {$sum + [dict get $power $window $name]}]
+    } else {
+      dict set totals $key $sum
+    }
   }
 }
 set classes [lsort -unique [dict values $buffer_class]]
@@ -314,12 +322,20 @@ foreach class $classes {
   set count [dict get $totals "$class count"]
   set idle [expr {1e3 * [dict get $totals "$class idle"]}]
   set workload [expr {1e3 * [dict get $totals "$class workload"]}]
-  lappend lines [format "%-72s %7d %10.4f %14.4f" $class $count $idle $workload]
+  if {[dict size $tables] == 0} {
+    lappend lines [format "%-72s %7d %10s %14s" $class $count "not read" "not read"]
+  } else {
+    lappend lines [format "%-72s %7d %10.4f %14.4f" $class $count $idle $workload]
+  }
   incr all_count $count
   set all_idle [expr {$all_idle + $idle}]
   set all_workload [expr {$all_workload + $workload}]
 }
-lappend lines [format "%-72s %7d %10.4f %14.4f" "all hold buffers" $all_count $all_idle $all_workload]
+if {[dict size $tables] == 0} {
+  lappend lines [format "%-72s %7d %10s %14s" "all hold buffers" $all_count "not read" "not read"]
+} else {
+  lappend lines [format "%-72s %7d %10.4f %14.4f" "all hold buffers" $all_count $all_idle $all_workload]
+}
 lappend lines "" "Shift paths by buffers per path (buffers: paths)"
 foreach class [lsort [dict keys $::path_lengths]] {
   if {![string match shift:* $class]} {

@@ -11,7 +11,7 @@ cannot_run() {
 }
 
 odb=build/flow/results/asap7/mrc/base/3_place.odb
-report=build/flow/reports/asap7/mrc/base/scan_chains.txt
+report=""
 broken=0
 while [ $# -gt 0 ]; do
   case $1 in
@@ -21,6 +21,14 @@ while [ $# -gt 0 ]; do
     *) odb=$1; shift ;;
   esac
 done
+
+# The tree stage orders the chains again by clock (flow/scan_order.tcl)
+if [ -z "$report" ]; then
+  case $(basename "$odb") in
+    3_*) report=build/flow/reports/asap7/mrc/base/scan_chains.txt ;;
+    *) report=build/flow/reports/asap7/mrc/base/4_cts_scan_chains.txt ;;
+  esac
+fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || cannot_run "cannot enter $root"
