@@ -1,5 +1,5 @@
 # Clock ECO on the routed mrc, from ECO_IN to ECO_OUT
-#   ECO_IN ECO_OUT SLOW_LIB_FILES SLEW_LIST ARRIVAL_LIST [ECO_CLOCK_EDITS]
+#   ECO_IN ECO_OUT SLOW_LIB_FILES SLEW_LIST ARRIVAL_LIST [ECO_CLOCK_EDITS] [PREDICTED_LIST]
 #   openroad -exit -no_init eco_clock.tcl
 # Sign-off judges clock slew at every register's clock pin at TT (at most 60 ps), and
 # the specification (Clocks) sets core_clk skew at SS to at most 80 ps. Both lists
@@ -404,6 +404,14 @@ if {[dict size $slews] > 0} {
     }
   }
   puts [format "ECO clock: listed clock pins predicted at most %.1f ps at TT (%s)" $worst $worst_pin]
+}
+# "pin slew" as predicted, for flow/eco_clock_check.tcl after the reroute
+if {[info exists ::env(PREDICTED_LIST)] && $::env(PREDICTED_LIST) ne ""} {
+  set stream [open $::env(PREDICTED_LIST) w]
+  dict for {pin value} $slews {
+    puts $stream [format "%s %.2f" $pin [predicted_slew $pin]]
+  }
+  close $stream
 }
 
 eco_route_end $patch_cells $original_cells $::env(ECO_OUT) $extra_nets

@@ -224,3 +224,40 @@ On the same tree, ``signoff run signoff/mrc.toml --release``
    SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 and the database of r18 became release 1.1 (commit 2e9559b).
+
+Afterwards: trim table 3
+------------------------
+
+The clock pin of trim table 3 (``g_sub[3].u_tracker.u_trim_table.u_macro/clk``,
+25 fF at TT) read 60.3 ps of slew at TT after the ECO, against 40.7 ps
+predicted. Its driver ``clkpad_498057`` stands about 21 um south of the pin
+and was only upsized, from BUFx2 to BUFx6f. The ECO scaled the extracted
+87.6 ps by the ratio of its placement estimates at SS (59.9 against 129.0 ps),
+which see almost no slew along the wire and so scale the wire's own RC as
+well. With BUFx6f swapped in on r17's wire the pin reads 45.9 ps, so the
+ratio method missed by 5.2 ps. The other 14.4 ps came with the reroute: the
+wider pad was legalized 0.81 um away, and the router took the vertical run on
+M3 with five jogs in place of M5 (1,007 against 668 ohm, 24.2 against
+22.6 um). Sign-off's extraction of r18 has the same wire. Trim tables 1 and 2
+were rerouted on M5 and read 49.5 and 41.1 ps (43.9 and 43.2 predicted). Why
+the clock layer range of M4 to M7 did not keep this net off M3 was not looked
+into.
+
+Since then the stage checks itself. After the reroute,
+``flow/eco_clock_check.tcl`` extracts the new wires, times them at TT and
+lists every register and SRAM clock pin over 60 ps with the ECO's prediction
+(``predicted.txt`` from ``flow/eco_clock.tcl``). It fails the stage on a
+register pin over 60 ps, and on an extraction that misses a net. On r18's
+database it reads
+
+.. code-block:: text
+
+   eco_clock_check: typical: 7866 register clock pins, worst 55.1 ps (u_intake.decode_data[7]$_DFFE_PP_/CLK), 0 over 60 ps
+   eco_clock_check: typical: 12 SRAM clock pins, worst 60.3 ps (g_sub[3].u_tracker.u_trim_table.u_macro/clk), 1 over 60 ps
+   eco_clock_check: 78 predicted pins, extracted at most +19.6 ps from the prediction (g_sub[3].u_tracker.u_trim_table.u_macro/clk)
+
+with the predictions rebuilt from r18's stage log, and on r17's routed
+database it fails with 13 register pins over 60 ps (141.5 ps worst). The
+whole ``make eco-clock`` recipe with the check has not run yet; a prediction
+from the extracted wire, and SRAM clock pads moved to their pins, are not
+done.
