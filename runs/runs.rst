@@ -269,3 +269,33 @@ record beside this file.
      - 0
      - 58,483 / 7,599 um2
      - ``r18_clock_eco``
+   * - r19a, 1.2 trial, scan chains in clock order, tree top sized
+     - 3e45fe4 (standby ladder of four steps)
+     - clock tree
+     - +3.6 (stage figures)
+     - 0
+     - +3.1 FF (stage figures)
+     -
+     -
+     - 54,372 / 7,278 um2
+     - ``r19_scan_order``
+   * - r19b, r19a with the builder's buffer list BUFx6f, BUFx8, BUFx12
+     - 3e45fe4 (as r19a)
+     - clock tree
+     - +0.5 (stage figures)
+     - 0
+     - +2.2 FF (stage figures)
+     -
+     -
+     - 54,359 / 7,259 um2
+     - ``r19_scan_order``
+   * - r19c, 1.2 trial, as r19a with the whole standby ladder
+     - 3e45fe4
+     - clock tree
+     - +5.0 (stage figures)
+     - 0
+     - +3.1 FF (stage figures)
+     -
+     -
+     - 54,370 / 7,278 um2
+     - ``r19_scan_order``

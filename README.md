@@ -55,6 +55,19 @@ against 1.0: setup +31.3 against +49.9 ps, core_clk skew 61.3 against 42.0
 ps and insertion 337.6 against 316.4 ps, the unit gates' clock-gating setup
 +31.3 (now at the root) against +307.3 ps, and 58,483 against 56,869 cells.
 
+**Revision 1.2** is in progress on main and not released; a build of main
+is not release 1.1, which `git checkout 2e9559b` and `make signoff` rebuild.
+Since 1.1, main orders the scan chains by the built clock tree and sizes the
+top of the core_clk tree to its load (3e45fe4). On the 1.1 netlist, at the
+clock-tree stage (runs r19a to r19c, record
+[runs/r19_scan_order.rst](runs/r19_scan_order.rst)), the tree's hold buffers
+fell from 7,481 to 4,004, of which 95 remain on shift paths, and cells from
+57,852 to 54,372; the standby estimate moved only from 17.4% to 17.0%, as the
+breakdown of 1.1 predicted ([runs/r18_hold_standby.rst](runs/r18_hold_standby.rst)).
+Its standby budget rests on gating the lane capture data flops on a beat,
+reviewed before any RTL change (design review, Q1 to Q5 and I1 to I9); that
+RTL change, the intake gate on `hdr_valid` and routing of 1.2 are not done.
+
 **Release 1.0** (commit 90e4b65, run r15, `6_final.odb` sha256
 78e5ad887b258ae0) stays buildable: `git checkout 90e4b65` and `make
 signoff` on 8 threads (about three hours). A clean checkout of fe5997a (the
