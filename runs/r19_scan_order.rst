@@ -34,7 +34,7 @@ Trials
 
 All three trials ran the clock-tree stage on 6 threads from a placement of
 the 1.1 netlist (the inputs of r17's placement; the scan stitch moved its
-helpers to ``flow/scan_procs.tcl`` without a change of function).
+procedures to ``flow/scan_procs.tcl`` without a change of function).
 
 * r19a: the working tree of 3e45fe4 with the standby ladder stopping after
   four steps, so its two largest standby buffers stayed at BUFx8.
