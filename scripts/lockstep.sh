@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lock-step simulation of release 1.0 and the working RTL of mrc in Verilator
+# Lock-step simulation of release 1.1 and the working RTL of mrc in Verilator
 
 set -uo pipefail
 
@@ -11,7 +11,7 @@ cannot_run() {
 }
 
 # Each --patch FILE is applied to a copy of rtl/ and macros/ under the build folder
-release=90e4b65
+release=2e9559b
 build=build/checks/lockstep
 seeds=4
 cycles=300000
@@ -84,9 +84,9 @@ release_files=$(git show "$release:design.json" \
 names=$(cat "$release_root"/rtl/*.sv | sed -nE 's/^[[:space:]]*(module|package)[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' | sort -u)
 [ -n "$names" ] || cannot_run "no module names found in rtl/ of $release"
 pattern=$(paste -sd'|' <<< "$names")
-sed -i -E "s/\\b($pattern)\\b/v1_0_\\1/g" "$release_root"/rtl/*.sv || cannot_run "cannot rename the release modules"
-grep -q '^module v1_0_mrc$' "$release_root/rtl/mrc.sv" || cannot_run "the release top was not renamed to v1_0_mrc"
-echo "release $release: $(wc -w <<< "$names") modules and packages renamed with prefix v1_0_"
+sed -i -E "s/\\b($pattern)\\b/v1_1_\\1/g" "$release_root"/rtl/*.sv || cannot_run "cannot rename the release modules"
+grep -q '^module v1_1_mrc$' "$release_root/rtl/mrc.sv" || cannot_run "the release top was not renamed to v1_1_mrc"
+echo "release $release: $(wc -w <<< "$names") modules and packages renamed with prefix v1_1_"
 
 sources=()
 for file in "$source_root"/macros/*.sv tests/reset/kit_cell_models.sv; do
@@ -149,6 +149,14 @@ for seed in $(seq 1 "$seeds"); do
   retrains=$(sed -nE 's/^SUMMARY .* ([0-9]+) retrains started.*/\1/p' "$log")
   [ "${notices:-0}" -gt 0 ] || cannot_run "seed $seed released no notice, see $log"
   [ "${retrains:-0}" -gt 0 ] || cannot_run "seed $seed started no retrain, see $log"
+
+  # Nor has one without back-to-back beats, lane drops or captured beats compared
+  rushed=$(sed -nE 's/^SUMMARY .* \(([0-9]+) back to back\).*/\1/p' "$log")
+  drops=$(sed -nE 's/^SUMMARY .* ([0-9]+) lane drops.*/\1/p' "$log")
+  captures=$(sed -nE 's/^SUMMARY .* \(([0-9]+) with a beat captured\).*/\1/p' "$log")
+  [ "${rushed:-0}" -gt 0 ] || cannot_run "seed $seed sent no beats back to back, see $log"
+  [ "${drops:-0}" -gt 0 ] || cannot_run "seed $seed dropped no beat, see $log"
+  [ "${captures:-0}" -gt 0 ] || cannot_run "seed $seed compared no captured beat, see $log"
 done
 
 # The seeds must have drawn different clock phases, or they repeat one run
@@ -156,7 +164,7 @@ starts=$(grep -h '^START ' "$build"/seed*.log | sed 's/^START seed [0-9]*//' | s
 [ "$seeds" -eq 1 ] || [ "$starts" -ge 2 ] || cannot_run "all $seeds seeds drew the same clock phases"
 
 if [ "$failing" -eq 0 ]; then
-  echo "PASS lockstep: 1.0 and the working RTL agree on every output, the ring counts, age bounds and notice state in $seeds seeds of $cycles core cycles"
+  echo "PASS lockstep: 1.1 and the working RTL agree on every output, the ring counts, age bounds, notice state, lane FIFO state, input register and beat captures in $seeds seeds of $cycles core cycles"
   exit 0
 fi
 echo "FAIL lockstep: outputs or internal state differ in $failing of $seeds seeds"

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Lock-step comparison of release 1.0 (modules prefixed v1_0_) and the working mrc
+// Lock-step comparison of release 1.1 (modules prefixed v1_1_) and the working mrc
 module mrc_lockstep_tb;
 
   localparam int CORE_HALF_PS   = 625;
@@ -51,8 +51,8 @@ module mrc_lockstep_tb;
     logic [20:0] scan_out;
   } outputs_t;
 
-  outputs_t outputs_1_0;
-  outputs_t outputs_1_1;
+  outputs_t outputs_ref;
+  outputs_t outputs_work;
 
   `define MRC_CONNECTIONS(outputs) \
     .core_clk   (core_clk), \
@@ -105,9 +105,9 @@ module mrc_lockstep_tb;
     .scan_in    (scan_in), \
     .scan_out   (outputs.scan_out)
 
-  v1_0_mrc #(.NUM_SEQ(2)) u_release_1_0 (`MRC_CONNECTIONS(outputs_1_0));
+  v1_1_mrc #(.NUM_SEQ(2)) u_reference (`MRC_CONNECTIONS(outputs_ref));
 
-  mrc #(.NUM_SEQ(2)) u_release_1_1 (`MRC_CONNECTIONS(outputs_1_1));
+  mrc #(.NUM_SEQ(2)) u_working (`MRC_CONNECTIONS(outputs_work));
 
   // Random helpers
   function automatic int urange(int low, int high);
@@ -188,16 +188,16 @@ module mrc_lockstep_tb;
 
   task automatic compare_outputs();
     string first_port = "";
-    string value_1_0;
-    string value_1_1;
+    string value_ref;
+    string value_work;
     string others = "";
 
     `define COMPARE(port) \
-      if (outputs_1_0.port != outputs_1_1.port) begin \
+      if (outputs_ref.port != outputs_work.port) begin \
         if (first_port == "") begin \
           first_port = `"port`"; \
-          value_1_0  = $sformatf("0x%0h", outputs_1_0.port); \
-          value_1_1  = $sformatf("0x%0h", outputs_1_1.port); \
+          value_ref  = $sformatf("0x%0h", outputs_ref.port); \
+          value_work = $sformatf("0x%0h", outputs_work.port); \
         end else begin \
           others = {others, " ", `"port`"}; \
         end \
@@ -228,19 +228,19 @@ module mrc_lockstep_tb;
 
     `undef COMPARE
 
-    $display("FAIL lockstep: %s differs at %0.3f ns (core cycle %0d): 1.0 has %s, 1.1 has %s",
-             first_port, $realtime, cycle, value_1_0, value_1_1);
+    $display("FAIL lockstep: %s differs at %0.3f ns (core cycle %0d): 1.1 has %s, the working RTL has %s",
+             first_port, $realtime, cycle, value_ref, value_work);
     if (others != "")
       $display("  also differing at that time:%s", others);
     failed = 1'b1;
     finish_run();
   endtask
 
-  always @(outputs_1_0 or outputs_1_1 or core_clk or mon_clk or core_rst_n or mon_rst_n or inputs_driven) begin
+  always @(outputs_ref or outputs_work or core_clk or mon_clk or core_rst_n or mon_rst_n or inputs_driven) begin
     #0.001;
     if (comparing && !failed) begin
       comparisons++;
-      if (outputs_1_0 != outputs_1_1)
+      if (outputs_ref != outputs_work)
         compare_outputs();
     end
   end
@@ -249,29 +249,23 @@ module mrc_lockstep_tb;
   // A one-cycle shift of the shared ring count changes a defer decision only at
   // a class limit, which random traffic seldom meets, so the count, the rings'
   // age bounds and the ports' notice state are compared after every core edge.
-  logic [8:0] ring_cycle_1_0 [8];
-
-  for (genvar ring = 0; ring < 8; ring++) begin : g_ring_cycle
-    assign ring_cycle_1_0[ring] = u_release_1_0.g_ring[ring].u_ring.cycle;
-  end
-
-  logic [3:0]  notice_valid_1_0, notice_valid_1_1;
-  logic [3:0]  notice_free_1_0, notice_free_1_1;
-  logic [63:0] notice_slot_1_0 [4];
-  logic [63:0] notice_slot_1_1 [4];
+  logic [3:0]  notice_valid_ref, notice_valid_work;
+  logic [3:0]  notice_free_ref, notice_free_work;
+  logic [63:0] notice_slot_ref [4];
+  logic [63:0] notice_slot_work [4];
 
   for (genvar sub = 0; sub < 4; sub++) begin : g_notice_state
-    assign notice_valid_1_0[sub] = u_release_1_0.g_sub[sub].u_port.notice_valid;
-    assign notice_valid_1_1[sub] = u_release_1_1.g_sub[sub].u_port.notice_valid;
-    assign notice_free_1_0[sub]  = u_release_1_0.g_sub[sub].u_port.notice_slot_free;
-    assign notice_free_1_1[sub]  = u_release_1_1.g_sub[sub].u_port.notice_slot_free;
-    assign notice_slot_1_0[sub]  = u_release_1_0.g_sub[sub].u_port.notice_slot;
-    assign notice_slot_1_1[sub]  = u_release_1_1.g_sub[sub].u_port.notice_slot;
+    assign notice_valid_ref[sub] = u_reference.g_sub[sub].u_port.notice_valid;
+    assign notice_valid_work[sub] = u_working.g_sub[sub].u_port.notice_valid;
+    assign notice_free_ref[sub]  = u_reference.g_sub[sub].u_port.notice_slot_free;
+    assign notice_free_work[sub]  = u_working.g_sub[sub].u_port.notice_slot_free;
+    assign notice_slot_ref[sub]  = u_reference.g_sub[sub].u_port.notice_slot;
+    assign notice_slot_work[sub]  = u_working.g_sub[sub].u_port.notice_slot;
   end
 
-  task automatic fail_internal(string name, string value_1_0, string value_1_1);
-    $display("FAIL lockstep: internal %s differs at %0.3f ns (core cycle %0d): 1.0 has %s, 1.1 has %s",
-             name, $realtime, cycle, value_1_0, value_1_1);
+  task automatic fail_internal(string name, string value_ref, string value_work);
+    $display("FAIL lockstep: internal %s differs at %0.3f ns (core cycle %0d): 1.1 has %s, the working RTL has %s",
+             name, $realtime, cycle, value_ref, value_work);
     failed = 1'b1;
     finish_run();
   endtask
@@ -279,24 +273,86 @@ module mrc_lockstep_tb;
   always @(posedge core_clk) begin
     #0.001;
     if (comparing && !failed) begin
-      for (int ring = 0; ring < 8; ring++)
-        if (ring_cycle_1_0[ring] != u_release_1_1.ring_cycle && !failed)
-          fail_internal($sformatf("ring %0d cycle count", ring), $sformatf("0x%0h", ring_cycle_1_0[ring]),
-                        $sformatf("0x%0h", u_release_1_1.ring_cycle));
-      if (u_release_1_0.age_bound != u_release_1_1.age_bound && !failed)
-        fail_internal("age_bound", $sformatf("0x%0h", u_release_1_0.age_bound), $sformatf("0x%0h", u_release_1_1.age_bound));
-      if (u_release_1_0.age_saturated != u_release_1_1.age_saturated && !failed)
-        fail_internal("age_saturated", $sformatf("0x%0h", u_release_1_0.age_saturated),
-                      $sformatf("0x%0h", u_release_1_1.age_saturated));
-      if (notice_valid_1_0 != notice_valid_1_1 && !failed)
-        fail_internal("notice_valid", $sformatf("0x%0h", notice_valid_1_0), $sformatf("0x%0h", notice_valid_1_1));
-      if (notice_free_1_0 != notice_free_1_1 && !failed)
-        fail_internal("notice_slot_free", $sformatf("0x%0h", notice_free_1_0), $sformatf("0x%0h", notice_free_1_1));
+      if (u_reference.ring_cycle != u_working.ring_cycle && !failed)
+        fail_internal("ring cycle count", $sformatf("0x%0h", u_reference.ring_cycle),
+                      $sformatf("0x%0h", u_working.ring_cycle));
+      if (u_reference.age_bound != u_working.age_bound && !failed)
+        fail_internal("age_bound", $sformatf("0x%0h", u_reference.age_bound), $sformatf("0x%0h", u_working.age_bound));
+      if (u_reference.age_saturated != u_working.age_saturated && !failed)
+        fail_internal("age_saturated", $sformatf("0x%0h", u_reference.age_saturated),
+                      $sformatf("0x%0h", u_working.age_saturated));
+      if (notice_valid_ref != notice_valid_work && !failed)
+        fail_internal("notice_valid", $sformatf("0x%0h", notice_valid_ref), $sformatf("0x%0h", notice_valid_work));
+      if (notice_free_ref != notice_free_work && !failed)
+        fail_internal("notice_slot_free", $sformatf("0x%0h", notice_free_ref), $sformatf("0x%0h", notice_free_work));
       for (int sub = 0; sub < 4; sub++)
-        if (notice_valid_1_0[sub] && notice_slot_1_0[sub] != notice_slot_1_1[sub] && !failed)
-          fail_internal($sformatf("port %0d notice slot", sub), $sformatf("0x%0h", notice_slot_1_0[sub]),
-                        $sformatf("0x%0h", notice_slot_1_1[sub]));
+        if (notice_valid_ref[sub] && notice_slot_ref[sub] != notice_slot_work[sub] && !failed)
+          fail_internal($sformatf("port %0d notice slot", sub), $sformatf("0x%0h", notice_slot_ref[sub]),
+                        $sformatf("0x%0h", notice_slot_work[sub]));
     end
+  end
+
+  bit header_taken = 1'b0;
+
+  // Lane and intake state
+  // The write side of each lane FIFO and the input register are compared after every
+  // edge of their clock. A capture data flop may keep its old value between beats, so
+  // it is compared only once the edge has set the captured valid. The FIFO words have
+  // no reset, so a slot is compared once the reference copy has pushed into it.
+  longint lane_comparisons    = 0;
+  longint capture_comparisons = 0;
+
+  task automatic compare_lane(int lane, logic valid_ref, logic valid_work, logic [3:0] write_ref,
+                              logic [3:0] write_work, logic [3:0] drop_ref, logic [3:0] drop_work,
+                              logic [127:0] words_ref, logic [127:0] words_work, logic [127:0] words_mask,
+                              logic [15:0] data_ref,
+                              logic [15:0] data_work);
+    lane_comparisons++;
+    if (valid_ref != valid_work)
+      fail_internal($sformatf("lane %0d capture_valid", lane), $sformatf("0x%0h", valid_ref), $sformatf("0x%0h", valid_work));
+    else if (write_ref != write_work)
+      fail_internal($sformatf("lane %0d write_gray", lane), $sformatf("0x%0h", write_ref), $sformatf("0x%0h", write_work));
+    else if (drop_ref != drop_work)
+      fail_internal($sformatf("lane %0d drop_gray", lane), $sformatf("0x%0h", drop_ref), $sformatf("0x%0h", drop_work));
+    else if ((words_ref & words_mask) != (words_work & words_mask))
+      fail_internal($sformatf("lane %0d fifo_words", lane), $sformatf("0x%0h", words_ref), $sformatf("0x%0h", words_work));
+    else if (valid_ref) begin
+      capture_comparisons++;
+      if (data_ref != data_work)
+        fail_internal($sformatf("lane %0d capture_data", lane), $sformatf("0x%0h", data_ref), $sformatf("0x%0h", data_work));
+    end
+  endtask
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_state
+    logic [3:0]   pointer_last = '0;
+    logic [127:0] written      = '0;
+    bit           tracking     = 1'b0;
+
+    always @(posedge mon_clk[lane]) begin
+      #0.001;
+      if (tracking && u_reference.g_sub[lane].u_capture.write_ptr == pointer_last + 4'd1)
+        written[pointer_last[2:0] * 16 +: 16] = '1;
+      pointer_last = u_reference.g_sub[lane].u_capture.write_ptr;
+      tracking     = comparing;
+      if (comparing && !failed)
+        compare_lane(lane,
+                     u_reference.g_sub[lane].u_capture.capture_valid, u_working.g_sub[lane].u_capture.capture_valid,
+                     u_reference.g_sub[lane].u_capture.write_gray, u_working.g_sub[lane].u_capture.write_gray,
+                     u_reference.g_sub[lane].u_capture.drop_gray, u_working.g_sub[lane].u_capture.drop_gray,
+                     u_reference.g_sub[lane].u_capture.fifo_words, u_working.g_sub[lane].u_capture.fifo_words, written,
+                     u_reference.g_sub[lane].u_capture.capture_data, u_working.g_sub[lane].u_capture.capture_data);
+    end
+  end
+
+  // The input register has no reset either, so it is compared from the first accept on
+  bit input_loaded = 1'b0;
+
+  always @(posedge core_clk) begin
+    #0.001;
+    input_loaded |= comparing && header_taken;
+    if (input_loaded && !failed && u_reference.u_intake.input_data != u_working.u_intake.input_data)
+      fail_internal("input_data", $sformatf("0x%0h", u_reference.u_intake.input_data),
+                    $sformatf("0x%0h", u_working.u_intake.input_data));
   end
 
   // Traffic phases
@@ -314,6 +370,7 @@ module mrc_lockstep_tb;
   int          ready_stall [4] = '{default: 0};
   int          beat_chance [4] = '{default: 0};
   int          beat_noise [4]  = '{default: 0};
+  bit          beat_rush [4]   = '{default: 0};
   int          bit_span [4]    = '{default: 40};
   int          bias [8][2]     = '{default: '{default: 0}};
   logic [63:0] config_queue [$];
@@ -370,6 +427,7 @@ module mrc_lockstep_tb;
 
     for (int lane = 0; lane < 4; lane++) begin
       beat_chance[lane] = phase == STANDBY ? 16 : (per_mille(300) ? 1000 : urange(30, 1000));
+      beat_rush[lane]   = phase != STANDBY && per_mille(250);
       beat_noise[lane]  = urange(0, 40);
       bit_span[lane]    = per_mille(400) ? urange(1, 4) : 40;
     end
@@ -384,7 +442,6 @@ module mrc_lockstep_tb;
   // Core side stimulus
   // Inputs change 100 ps after each rising edge. Handshakes are sampled at the falling
   // edge, where every signal of the cycle is stable, and complete at the next rising edge.
-  bit     header_taken = 1'b0;
   longint ref_next [8];
   longint ref_until [8];
 
@@ -407,7 +464,7 @@ module mrc_lockstep_tb;
     if (cycle >= phase_end)
       start_phase();
 
-    if (reconfigure && outputs_1_0.hdr_ready) begin
+    if (reconfigure && outputs_ref.hdr_ready) begin
       queue_config();
       reconfigure = 1'b0;
     end
@@ -475,11 +532,11 @@ module mrc_lockstep_tb;
   logic [3:0] upd_valid_last = '0;
 
   for (genvar sub = 0; sub < 4; sub++) begin : g_port_watch
-    assign notice_post[sub] = u_release_1_1.g_sub[sub].notice_post;
-    assign port_busy[sub]   = u_release_1_1.g_sub[sub].u_port.port_open
-                              | u_release_1_1.ring_head_valid[2 * sub]
-                              | u_release_1_1.ring_head_valid[2 * sub + 1]
-                              | u_release_1_1.rst;
+    assign notice_post[sub] = u_working.g_sub[sub].notice_post;
+    assign port_busy[sub]   = u_working.g_sub[sub].u_port.port_open
+                              | u_working.ring_head_valid[2 * sub]
+                              | u_working.ring_head_valid[2 * sub + 1]
+                              | u_working.rst;
   end
 
   function automatic void count_release(logic valid, logic [63:0] data, logic ready);
@@ -512,13 +569,13 @@ module mrc_lockstep_tb;
         longest_quiet = quiet_cycles;
     end
 
-    count_release(outputs_1_0.rel0_valid, outputs_1_0.rel0_data, rel_ready[0]);
-    count_release(outputs_1_0.rel1_valid, outputs_1_0.rel1_data, rel_ready[1]);
-    count_release(outputs_1_0.rel2_valid, outputs_1_0.rel2_data, rel_ready[2]);
-    count_release(outputs_1_0.rel3_valid, outputs_1_0.rel3_data, rel_ready[3]);
+    count_release(outputs_ref.rel0_valid, outputs_ref.rel0_data, rel_ready[0]);
+    count_release(outputs_ref.rel1_valid, outputs_ref.rel1_data, rel_ready[1]);
+    count_release(outputs_ref.rel2_valid, outputs_ref.rel2_data, rel_ready[2]);
+    count_release(outputs_ref.rel3_valid, outputs_ref.rel3_data, rel_ready[3]);
 
     // A retrain shows as the rise of upd_valid for its 80 beats
-    upd_valid = {outputs_1_0.upd_valid3, outputs_1_0.upd_valid2, outputs_1_0.upd_valid1, outputs_1_0.upd_valid0};
+    upd_valid = {outputs_ref.upd_valid3, outputs_ref.upd_valid2, outputs_ref.upd_valid1, outputs_ref.upd_valid0};
     for (int lane = 0; lane < 4; lane++)
       if (upd_valid[lane] && !upd_valid_last[lane])
         retrains_started++;
@@ -538,18 +595,29 @@ module mrc_lockstep_tb;
   // Counting starts when the first core reset ends, because until that reset has acted
   // the outputs hold random start values
   always @(negedge core_clk) begin
-    header_taken = hdr_valid && outputs_1_0.hdr_ready;
+    header_taken = hdr_valid && outputs_ref.hdr_ready;
     if (counting)
       count_cycle();
   end
 
-  // Monitor lanes, at most one beat in two mon_clk cycles
+  // Monitor lanes
+  // A lane keeps to one beat in two mon_clk cycles, except in a rushed phase, where
+  // it breaks that rate as a faulty PHY slice would: beats on consecutive edges fill
+  // the FIFO, so beats are dropped and the beat after a drop is taken.
+  longint beats              = 0;
+  longint beats_back_to_back = 0;
+  longint lane_drops         = 0;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    bit beat_last = 1'b0;
+    bit         beat_last = 1'b0;
+    logic [3:0] drop_last = '0;
 
     always @(posedge mon_clk[lane]) begin
       #0.1;
-      if (!beat_last && per_mille(beat_chance[lane])) begin
+      if (counting && u_reference.g_sub[lane].u_capture.drop_gray != drop_last)
+        lane_drops++;
+      drop_last = u_reference.g_sub[lane].u_capture.drop_gray;
+      if ((!beat_last || beat_rush[lane]) && per_mille(beat_chance[lane])) begin
         int rank;
         int direction;
         int error;
@@ -558,6 +626,9 @@ module mrc_lockstep_tb;
         error     = bias[2 * lane + rank][direction] + urange(-beat_noise[lane], beat_noise[lane]);
         error     = error > 127 ? 127 : error < -128 ? -128 : error;
         mon_valid[lane] = 1'b1;
+        beats++;
+        if (beat_last)
+          beats_back_to_back++;
         mon_data[lane]  = {1'(direction), 1'(rank),
                            6'(per_mille(30) ? urange(40, 63) : urange(0, bit_span[lane] - 1)), 8'(error)};
       end else begin
@@ -645,14 +716,14 @@ module mrc_lockstep_tb;
 
   // End of run
   function automatic void finish_run();
-    $display("SUMMARY seed %0d: %0d core cycles, %0d headers accepted and %0d configuration packets, %0d headers released, %0d notices released (%0d done, %0d deferred), %0d retrains started, %0d core resets and %0d monitor lane resets (%0d in traffic), %0d notices posted (%0d into a port gate nothing else opened), port gates closed in %0.1f%% of port cycles, longest stretch without a header %0d cycles, %0d comparisons",
+    $display("SUMMARY seed %0d: %0d core cycles, %0d headers accepted and %0d configuration packets, %0d headers released, %0d notices released (%0d done, %0d deferred), %0d retrains started, %0d core resets and %0d monitor lane resets (%0d in traffic), %0d notices posted (%0d into a port gate nothing else opened), port gates closed in %0.1f%% of port cycles, longest stretch without a header %0d cycles, %0d comparisons, %0d monitor beats (%0d back to back), %0d lane drops, %0d lane comparisons (%0d with a beat captured)",
              seed, cycle, headers_accepted, configs_accepted, headers_released,
              notices_done + notices_deferred, notices_done, notices_deferred, retrains_started,
              core_resets, mon_resets, resets_in_traffic, notices_posted, posts_gate_closed,
              100.0 * real'(port_cycles_closed) / real'(port_cycles > 0 ? port_cycles : 1), longest_quiet,
-             comparisons);
+             comparisons, beats, beats_back_to_back, lane_drops, lane_comparisons, capture_comparisons);
     if (!failed)
-      $display("PASS lockstep: every output of 1.0 and 1.1 agreed in %0d comparisons over %0d core cycles", comparisons, cycle);
+      $display("PASS lockstep: every output of 1.1 and the working RTL agreed in %0d comparisons over %0d core cycles", comparisons, cycle);
     $finish;
   endfunction
 

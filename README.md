@@ -282,7 +282,7 @@ on the placed database, and the own target checks, each with a bad input
 that it must reject. Single steps: `make synth`, `make place`, `make timing`,
 `make check-floorplan`, `make early`, `make four-state`, `make two-state-reset`,
 `make gated-flops`, `make vt-share`, `make function`. Outside CI, `make lockstep`
-compares release 1.0's RTL with the working RTL cycle by cycle, `make cts-power`
+compares release 1.1's RTL (2e9559b) with the working RTL cycle by cycle, `make cts-power`
 estimates the standby ratio of the clock-tree database, and `make root-gates`
 lists every root gate's clock-gating slack; each has a `-fails` target with a
 bad input.
