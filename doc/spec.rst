@@ -199,18 +199,31 @@ Drift and retrain path
 Monitor beats
 ~~~~~~~~~~~~~
 
-Each PHY slice forwards its monitor lane with its own 400 MHz clock. The
-capture flops sit at the east pins on ``mon_clkK`` and push valid beats into
-an 8-deep FIFO whose pointers cross in Gray code. The core side reads one
-beat at a time and folds it into the trim table.
+Each PHY slice forwards its monitor lane with its own 400 MHz clock. The 17
+capture flops of a lane sit at the east pins and push valid beats into an
+8-deep FIFO whose pointers cross in Gray code. The core side reads one beat
+at a time and folds it into the trim table.
+
+The valid capture flop takes ``mon_validK`` at every ``mon_clkK`` edge. The
+16 data capture flops sit behind a clock gate at the pins whose enable is
+``mon_validK`` from the pin, so they load only on a beat and keep the last
+beat's data in between. In standby the PHY may drive random data with the
+valid low, and that noise then stops at the data flops' inputs. The FIFO
+loads a word from the data flops one edge after the valid flop has captured
+a 1, which is the edge after the beat, so holding the data between beats
+changes nothing that the FIFO or the ports can see. For example, a beat at
+edge 10 is captured at edge 10 and written into the FIFO at edge 11, and
+noise on ``mon_dataK`` at edges 11 to 13 with the valid low leaves the data
+flops as they were at edge 10.
 
 In scan shift the lane inputs are timed at their pins with no hold margin,
-while the capture flops see ``mon_clkK`` about 200 ps after the pin at SS.
-Each capture flop's input therefore needs the same chain of buffers, long
-enough for 20 ps of hold at SS and FF, which uses part of the 600 ps setup
-margin of the functional window and keeps the capture skew of a lane's 17
-inputs small. The chains are added on the routed layout by the ECO script;
-the current layout does not have them yet.
+while the capture flops see ``mon_clkK`` one buffer after the pin. Each
+capture flop's input therefore passes the same delay cells beside its flop,
+long enough for 10 ps of shift hold at SS and FF at the clock tree, and the
+ECO script can lengthen the chains on the routed layout. The data gate's
+enable is taken from the end of the valid flop's chain and is held to the
+same margin, because with the enable on the input buffer the gate would miss
+shift hold at FF.
 
 A lane delivers at most one beat in two ``mon_clk`` cycles, which is one beat
 in four core cycles. The write side discards beats while its reset (its own
@@ -512,7 +525,9 @@ flops are reset synchronously.
 
 A synchronous reset only acts at a clock edge, so every clock gate is forced
 open while any reset that acts on the flops behind it is asserted. That
-includes the copy of the other side's reset in each FIFO.
+includes the copy of the other side's reset in each FIFO. The lane capture
+data gates have no reset term, because no reset acts on the data capture
+flops.
 
 .. list-table::
    :header-rows: 1
@@ -576,9 +591,11 @@ What each reset does:
   interval is cleared. The tracker then initializes its trim table (128
   cycles) before any beat is folded. The integration notes require the PHY
   to return its delay codes to their initial values with a core reset.
-* A reset of monitor lane K clears that lane's capture flops and both sides
-  of FIFO K. Beats in the FIFO are lost. The trim table, the drift flags and
-  any retrain are kept.
+* A reset of monitor lane K clears both sides of FIFO K. Beats in the FIFO
+  are lost. The trim table, the drift flags and any retrain are kept. The
+  capture flops have no reset. The valid flop takes the pin at every edge,
+  and the data flops keep the last beat's data through the reset, which is
+  never read because no word is written until a new beat is captured.
 
 Clock gating
 ------------
@@ -592,6 +609,16 @@ trim tables 1 and 2, and each drives its own subtree to its unit, up to about
 200 um away. With a gate closed, nothing below it toggles. Leaf gates below
 them, inferred in synthesis from register enables, serve register groups. The
 test enable of every gate is ``scan_en``.
+
+Two kinds of gate stand at the pins instead. The intake's input gate clocks
+the input register at the north pins, and each monitor lane's data gate
+clocks its 16 data capture flops at the east pins. Both open on the valid
+pin itself, so the standby noise on ``hdr_data`` and ``mon_dataK`` stops at
+their flops. The lane's capture clock is one buffer at the pins on
+``mon_clkK``, which drives the data gate and a buffer for the valid flop. That
+buffer is chosen by measured arrival at SS, TT and FF to match the gate, so
+that the 17 capture flops of a lane stay within the 60 ps capture skew at
+every corner.
 
 A root gate sees core_clk about 30 to 60 ps after the pin, while the flops
 that launch its enable see about 300 ps. At SS that leaves an enable about
@@ -628,6 +655,13 @@ which would lose the first header after standby. The enables are:
    * - 4 trim table SRAMs, scheduler, prescaler, 2 sequencers, 4 update lanes
      - a flop loaded a cycle ahead, and the reset
      - reset
+   * - intake input (at the north pins)
+     - ``input_open`` (a registered copy of ``hdr_ready``) and ``hdr_valid``,
+       or the reset
+     - ``hdr_valid`` from the pin, reset
+   * - 4 lane capture data (at the east pins)
+     - ``mon_validK`` from the pin, through the valid flop's delay cells
+     - ``mon_validK``
 
 The tracker's notice gate serves the discard windows, drift flags and notice
 counters, and opens on a sequencer pulse, a fetched beat, a drift check or a
@@ -645,17 +679,22 @@ What must run in standby hangs on one buffer beside the pin, apart from the
 root gates. The gate enable flops and the rings' shared cycle count stand
 beside the gates. The intake's input gate, ``hdr_ready`` and the input valid
 stay at the north pins, because ``hdr_ready`` must come straight from a flop
-there and the input gate follows it. The scheduler's refresh edges, due flags,
-prescaler low bits and rotation pointer, the sequencers' idle flags, the
+there and the input gate's enable starts at ``hdr_valid``. The gate opens
+only in a cycle in which a header is accepted, and that header is registered
+at the next edge. The scheduler's refresh edges, due flags, prescaler low
+bits and rotation pointer, the sequencers' idle flags, the
 trackers' pointer and drop count synchronizers, the reset synchronizers and
 registered resets stay with their units. The standby branch is built from the
 smallest buffers that suit their loads, and each of its sub-branches takes its
 balancing delay at its own top, close to the root. The divider stays on the
 pin's own net, ahead of that delay.
 
-The capture flops, synchronizers and reset synchronizers, the divider and the
-falling-edge update lane registers stay ungated, because the kit has no gate
-for a falling edge. A register whose synchronous reset overrides its enable
+The valid capture flops, synchronizers and reset synchronizers, the divider
+and the falling-edge update lane registers stay ungated. The valid capture
+flop has no reset, so it must clear at the first edge after power-up
+whatever its state, which a gate opened only by its own pin would not
+guarantee. The update lane registers launch on the falling edge, for which
+the kit has no gate. A register whose synchronous reset overrides its enable
 also keeps its clock, because a gated clock would stop the reset. The README
 gives the share of gated flops of the current synthesis.
 

@@ -263,11 +263,15 @@ if {$::mrc_divider eq ""} {
 # Capture flops next to their input buffers at the east pins
 # Global placement pulls some of them toward the FIFO they feed (lane 2's valid
 # flop ended 30 um inside the core), which stretches the lane's tree and its
-# capture skew. Detailed placement legalizes them after the tree.
+# capture skew. Detailed placement legalizes them after the tree. The lane's data
+# gate takes its enable from the valid input, so it is found on that net too and
+# must not be counted as a capture flop.
 set moved 0
 set capture_flops {}
+set ::mrc_capture_gates {}
+set ::mrc_capture_valid {}
 foreach bterm [$block getBTerms] {
-  if {![regexp {^mon_(valid|data)\d} [$bterm getName]]} {
+  if {![regexp {^mon_(valid|data)(\d)} [$bterm getName] -> kind lane]} {
     continue
   }
   set net [$bterm getNet]
@@ -288,31 +292,74 @@ foreach bterm [$block getBTerms] {
     if {![$iterm isInputSignal] || [$inst findITerm CLK] eq "NULL"} {
       continue
     }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {$kind ne "valid" || [[$iterm getMTerm] getName] ne "ENA"} {
+        utl::error FLW 969 "clock gate [$inst getName] on [$bterm getName] other than by its enable on a valid input"
+      }
+      dict set ::mrc_capture_gates $lane [$inst getName]
+      continue
+    }
     set x [expr {$anchor_x - [[$inst getMaster] getWidth]}]
     $inst setLocation [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}] $anchor_y
-    lappend capture_flops $inst
+    lappend capture_flops [list $inst $lane $kind]
+    if {$kind eq "valid"} {
+      dict set ::mrc_capture_valid $lane [$inst getName]
+    }
     incr moved
   }
 }
-if {$moved != 68} {
-  utl::error FLW 963 "moved $moved capture flops to their pins, expected 68"
+if {$moved != 68 || [dict size $::mrc_capture_gates] != 4 || [dict size $::mrc_capture_valid] != 4} {
+  utl::error FLW 963 "moved $moved capture flops to their pins with [dict size $::mrc_capture_gates] data gates, expected 68 and 4"
 }
 
-# Capture flops leave the lane's tree while it is built
+# Capture flops and data gates leave the lane's tree while it is built
 # They go on a buffer of their own at the lane's clock pin after the tree, so that
 # they see the lane clock first. The builder would pad them to the gated FIFO branch.
+# The valid flop and the gate hang on mon_clkK, the data flops on the gate.
 set ::mrc_capture_flops {}
-foreach inst $capture_flops {
+foreach entry $capture_flops {
+  lassign $entry inst lane kind
   set clock_pin [$inst findITerm CLK]
+  set clock_net [$clock_pin getNet]
+  if {$kind eq "data"} {
+    set gate [$block findInst [dict get $::mrc_capture_gates $lane]]
+    if {$clock_net ne [[$gate findITerm GCLK] getNet]} {
+      utl::error FLW 967 "capture flop [$inst getName] is not clocked by its lane's data gate"
+    }
+    dict lappend ::mrc_capture_flops $lane [$inst getName]
+    continue
+  }
   set port ""
-  foreach bterm [[$clock_pin getNet] getBTerms] {
+  foreach bterm [$clock_net getBTerms] {
     set port [$bterm getName]
   }
-  if {![regexp {^mon_clk(\d)$} $port -> lane]} {
-    utl::error FLW 967 "capture flop [$inst getName] is not clocked from a mon_clk pin"
+  if {$port ne "mon_clk$lane"} {
+    utl::error FLW 967 "capture flop [$inst getName] is not clocked from the mon_clk$lane pin"
   }
   $clock_pin disconnect
   dict lappend ::mrc_capture_flops $lane [$inst getName]
 }
 
-puts "Clock tree: [llength $::mrc_sram_gates] SRAM gates detached, divider at the east edge, $moved capture flops at their pins and detached"
+# Each data gate stands beside its lane's valid flop, because its enable comes
+# from the end of that flop's delay chain. At the centre of its 16 flops it put
+# several micrometres of wire on that chain, and the valid input became the
+# lane's latest by about 17 ps at SS. The data flops stay on the gate's output
+# while it is detached.
+dict for {lane name} $::mrc_capture_gates {
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set port ""
+  foreach bterm [[$clock_pin getNet] getBTerms] {
+    set port [$bterm getName]
+  }
+  if {$port ne "mon_clk$lane"} {
+    utl::error FLW 967 "data gate $name is not clocked from the mon_clk$lane pin"
+  }
+  lassign [[$block findInst [dict get $::mrc_capture_valid $lane]] getLocation] x y
+  set x [expr {$x - [[$gate getMaster] getWidth]}]
+  $gate setLocation [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}] $y
+  $gate setPlacementStatus PLACED
+  $clock_pin disconnect
+}
+
+puts "Clock tree: [llength $::mrc_sram_gates] SRAM gates detached, divider at the east edge, $moved capture flops and [dict size $::mrc_capture_gates] data gates at their pins and detached"

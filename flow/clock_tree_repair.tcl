@@ -23,10 +23,17 @@ proc pin_centre {bterm} {
 }
 
 # Lane capture clocks
-# Each lane's 17 capture flops hang on one buffer beside them at the pins, the
-# shortest branch from mon_clkK. The gated FIFO side of the lane arrives later,
-# and hold repair below covers the capture-to-FIFO paths.
+# Each lane's capture buffer stands at the pins, the shortest branch from
+# mon_clkK. It drives the data gate, which clocks the 16 data flops, and one
+# matched buffer for the valid flop. The gated FIFO side of the lane arrives
+# later, and hold repair below covers the capture-to-FIFO paths.
+# The gate is an ICGx3, which gives the 16 clock pins about 30 ps of slew at TT
+# (an ICGx2 about 38 ps). The valid flop's BUFx4 in RVT was picked by arrival,
+# timed one corner a session because a two-corner session misreports it, and
+# reaches its flop within 4 ps of the data flops at SS, TT and FF.
 set capture_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set capture_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set valid_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 dict for {lane names} $::mrc_capture_flops {
   set port [$block findBTerm mon_clk$lane]
   set buffer [odb::dbInst_create $block $capture_buffer mon_capture_clkbuf$lane]
@@ -34,18 +41,25 @@ dict for {lane names} $::mrc_capture_flops {
   [$buffer findITerm A] connect [$port getNet]
   [$buffer findITerm Y] connect $net
   $net setSigType CLOCK
-  set sum_x 0
-  set sum_y 0
-  foreach name $names {
-    set inst [$block findInst $name]
-    [$inst findITerm CLK] connect $net
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  snap_to_row $buffer [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+
+  set gate [$block findInst [dict get $::mrc_capture_gates $lane]]
+  $gate swapMaster $capture_gate
+  [$gate findITerm CLK] connect $net
+
+  set valid [$block findInst [dict get $::mrc_capture_valid $lane]]
+  set matched [odb::dbInst_create $block $valid_buffer mon_capture_valid_clkbuf$lane]
+  set valid_net [odb::dbNet_create $block mon_capture_valid_clk$lane]
+  [$matched findITerm A] connect $net
+  [$matched findITerm Y] connect $valid_net
+  $valid_net setSigType CLOCK
+  [$valid findITerm CLK] connect $valid_net
+  lassign [$valid getLocation] x y
+  snap_to_row $matched [expr {$x - [$valid_buffer getWidth]}] [expr {$y + [$::mrc_site getHeight]}]
+
+  lassign [$gate getLocation] gate_x gate_y
+  snap_to_row $buffer [expr {($gate_x + $x) / 2}] [expr {($gate_y + $y) / 2}]
 }
-puts "Clock tree: [dict size $::mrc_capture_flops] lanes' capture flops on a buffer at their pins"
+puts "Clock tree: [dict size $::mrc_capture_flops] lanes' capture flops on a buffer at their pins, data flops behind [$capture_gate getName], valid flop behind [$valid_buffer getName]"
 
 # Dummy loads
 # The builder hangs inverters on light branches to balance them. They toggle in
@@ -938,6 +952,9 @@ foreach name $::mrc_sram_gates {
 # the same delay cells beside its flop, the fewest and smallest that give 10 ps of
 # shift hold at both corners. Shift hold at these pins is the functional hold less the 600 ps
 # by which the functional window's minimum input delay exceeds the shift one.
+# The data gate's enable shares the valid flop's chain and is held to the same
+# margin. Synthesis hangs it on the input buffer, where it missed shift hold at FF
+# by about 5 ps.
 proc capture_hold {pins corner} {
   set worst 1e9
   foreach pin $pins {
@@ -981,14 +998,28 @@ proc capture_delay_chain {block flop} {
   }
 }
 
+dict for {lane name} $::mrc_capture_gates {
+  set enable [[$block findInst $name] findITerm ENA]
+  set valid_input [[[$block findInst [dict get $::mrc_capture_valid $lane]] findITerm D] getNet]
+  if {[$enable getNet] ne $valid_input} {
+    $enable disconnect
+    $enable connect $valid_input
+  }
+}
+estimate_parasitics -placement
+
 dict for {lane names} $::mrc_capture_flops {
+  set valid [$block findInst [dict get $::mrc_capture_valid $lane]]
+  set enable [[$block findInst [dict get $::mrc_capture_gates $lane]] findITerm ENA]
+  set enable_pin [get_pins [string map {\\ {}} [dict get $::mrc_capture_gates $lane]]/ENA]
+
   set pins {}
   foreach name $names {
     lappend pins [get_pins [string map {\\ {}} $name]/D]
   }
   set choice -1
   set inserted 0
-  while {min([capture_hold $pins fast], [capture_hold $pins slow]) < 10.0} {
+  while {min([capture_hold [concat $pins $enable_pin] fast], [capture_hold [concat $pins $enable_pin] slow]) < 10.0} {
     incr choice
     if {$choice >= [llength $delay_options]} {
       utl::error FLW 975 "lane $lane: shift hold at the capture flops still misses with [lindex $delay_options end]"
@@ -996,10 +1027,14 @@ dict for {lane names} $::mrc_capture_flops {
     set option [lindex $delay_options $choice]
     foreach pin $pins name $names {
       set flop [$block findInst $name]
+      set loads $pin
+      if {$flop eq $valid} {
+        lappend loads $enable_pin
+      }
       while {[llength [capture_delay_chain $block $flop]] < [llength $option]} {
         lassign [$flop getLocation] x y
         set cell_name mon_capture_delay${lane}_$inserted
-        insert_buffer -buffer_cell [lindex $option 0] -load_pins $pin -buffer_name $cell_name \
+        insert_buffer -buffer_cell [lindex $option 0] -load_pins $loads -buffer_name $cell_name \
           -net_name ${cell_name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         incr inserted
       }
@@ -1009,9 +1044,13 @@ dict for {lane names} $::mrc_capture_flops {
     }
     estimate_parasitics -placement
   }
-  puts [format "Clock tree: lane %d capture inputs behind %s, shift hold %.1f ps at FF and %.1f ps at SS, functional setup %.1f ps" \
+  if {[$enable getNet] ne [[$valid findITerm D] getNet]} {
+    utl::error FLW 976 "lane $lane: the data gate's enable left the valid flop's delay chain"
+  }
+  puts [format "Clock tree: lane %d capture inputs behind %s, shift hold %.1f ps at FF and %.1f ps at SS (gate enable %.1f and %.1f), functional setup %.1f ps" \
     $lane [expr {$choice < 0 ? "no delay cell" : [join [lindex $delay_options $choice] " and "]}] \
-    [capture_hold $pins fast] [capture_hold $pins slow] [capture_setup $pins]]
+    [capture_hold $pins fast] [capture_hold $pins slow] [capture_hold $enable_pin fast] [capture_hold $enable_pin slow] \
+    [capture_setup [concat $pins $enable_pin]]]
 }
 
 source [file join [file dirname [info script]] scan_order.tcl]

@@ -170,19 +170,40 @@ proc worst_capture_hold {pins corner} {
   return $worst
 }
 if {"lane_capture_delay" in $edits} {
+  # Each input's loads past its port buffer and any delay cells: the capture flop's
+  # D pin, and on a valid input also the data gate's enable, which keeps to the
+  # valid flop's chain
+  set capture_groups {}
   set capture_pins {}
+  set enables 0
   foreach port [get_ports {mon_valid* mon_data*}] {
-    foreach pin [get_pins -of_objects [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]] -filter "direction == input"] {
-      set buffer_out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-      foreach load [get_pins -of_objects [get_nets -of_objects $buffer_out] -filter "direction == input"] {
-        if {[regexp {^S?DF} [get_property [get_cells -of_objects $load] ref_name]]} {
-          lappend capture_pins [get_full_name $load]
+    set net [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]]
+    set group {}
+    for {set stage 0} {$stage < 8 && [llength $group] == 0} {incr stage} {
+      set next ""
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set master [get_property [get_cells -of_objects $load] ref_name]
+        if {[regexp {^S?DF} $master] || ([string match ICG* $master] && [string match */ENA [get_full_name $load]])} {
+          lappend group [get_full_name $load]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          set next [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
         }
       }
+      set net $next
+      if {$net eq ""} {
+        break
+      }
     }
+    foreach pin $group {
+      if {[string match */ENA $pin]} {
+        incr enables
+      }
+    }
+    lappend capture_groups $group
+    set capture_pins [concat $capture_pins $group]
   }
-  if {[llength $capture_pins] != 68} {
-    error "eco: found [llength $capture_pins] capture flop inputs, expected 68"
+  if {[llength $capture_pins] - $enables != 68 || $enables != 4} {
+    error "eco: found [expr {[llength $capture_pins] - $enables}] capture flop inputs and $enables gate enables, expected 68 and 4"
   }
   set stages 0
   set index 0
@@ -190,9 +211,9 @@ if {"lane_capture_delay" in $edits} {
     if {$stages >= 24} {
       error "eco: lane capture hold still misses after $stages buffers"
     }
-    foreach pin $capture_pins {
+    foreach group $capture_groups {
       for {set step 0} {$step < 2} {incr step} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $group] \
           -buffer_name eco_lane_delay_${index}_ -net_name eco_lane_net_${index}_
         incr index
       }
@@ -200,7 +221,7 @@ if {"lane_capture_delay" in $edits} {
     incr stages 2
     estimate_parasitics -placement
   }
-  puts [format "ECO: %d buffers ahead of each capture flop, capture hold in shift %.1f ps at FF and %.1f ps at SS" \
+  puts [format "ECO: %d buffers ahead of each capture flop and gate enable, capture hold in shift %.1f ps at FF and %.1f ps at SS" \
     $stages [worst_capture_hold $capture_pins fast] [worst_capture_hold $capture_pins slow]]
 }
 

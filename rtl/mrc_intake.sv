@@ -41,13 +41,15 @@ module mrc_intake
     end
 
   // Input register
+  // Its gate opens only on an accept (the pin's valid and a copy of the credit),
+  // so standby noise on hdr_data never reaches the 64 data flops.
   logic        input_valid;
   logic [63:0] input_data;
   logic        input_clk;
 
   mrc_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (input_open | rst),
+    .enable      ((input_open & hdr_valid) | rst),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );

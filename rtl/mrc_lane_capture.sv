@@ -42,14 +42,26 @@ module mrc_lane_capture (
   assign write_rst = lane_reset | core_reset;
 
   // Capture flops at the pins
-  // No reset term here, so all 17 inputs see the same path into their flop.
+  // No reset term here, so all 17 inputs see the same path into their flop. The
+  // data flops load only on a beat, gated by the valid pin itself. The valid flop
+  // stays on the free clock, because it has no reset and must clear on the first
+  // edge after power-up.
   logic        capture_valid;
   logic [15:0] capture_data;
+  logic        capture_clk;
 
-  always_ff @(posedge mon_clk) begin
+  mrc_clock_gate u_capture_gate (
+    .clk         (mon_clk),
+    .enable      (mon_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge mon_clk)
     capture_valid <= mon_valid;
-    capture_data  <= mon_data;
-  end
+
+  always_ff @(posedge capture_clk)
+    capture_data <= mon_data;
 
   // Crossings from the core side
   logic       init_seen;

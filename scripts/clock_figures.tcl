@@ -91,12 +91,16 @@ proc spread {values} {
 }
 
 # Register fed from a port through its input buffer
-# The input's register, past its port buffer and the delay cells at the flop
+# The input's register, past its port buffer and the delay cells at the flop. A
+# lane's data gate shares the valid flop's input and is passed over.
 proc port_register {port} {
   set net [get_nets $port]
   for {set stage 0} {$stage < 4} {incr stage} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       set inst [get_cells -of_objects $load]
+      if {[string match ICG* [get_property $inst ref_name]]} {
+        continue
+      }
       if {[llength [get_pins -quiet [get_full_name $inst]/CLK]] == 1} {
         return $load
       }

@@ -54,14 +54,24 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set setup [worst_slack from $monitor max]
   set hold [worst_slack from $monitor min]
 
-  # Capture flops: the registers that the lane's pins reach
+  # Capture flops: the registers that the lane's pins reach. The valid pin also
+  # reaches the data gate's enable, whose clock is not a capture flop's.
   set insertion {}
   foreach port $monitor {
-    set end [lindex [find_timing_paths -from $port -path_delay max -endpoint_path_count 1] 0]
-    if {$end eq "" || [$end is_unconstrained]} {
+    set flop ""
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 4 -endpoint_path_count 1] {
+      if {[$end is_unconstrained]} {
+        continue
+      }
+      set cell [get_cells -of_objects [$end pin]]
+      if {![string match ICG* [get_property $cell ref_name]]} {
+        set flop $cell
+        break
+      }
+    }
+    if {$flop eq ""} {
       continue
     }
-    set flop [get_cells -of_objects [$end pin]]
     set clock_pin [get_pins [get_full_name $flop]/CLK]
     set arrival [get_property [lindex $clock_pin 0] arrival_max_rise]
     if {[string is double -strict $arrival]} {
