@@ -99,8 +99,38 @@ proc eco_route_end {patch_cells original_cells out {extra_nets {}}} {
   puts "ECO: non-default rules lifted on [expr {[llength $lifted] / 3}] nets for the route"
 
   # Detailed route with the flow's arguments
+  # The router can stop on a pin without an access point (DRT-1231) on a net that
+  # the patch left alone (a scan enable pin 3.5 um from the nearest resized gate in
+  # run r20). The nets on those pins then lose their wires and the route runs again,
+  # at most twice.
   set drc_report [file rootname $out]_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  set retries 0
+  set route [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+  while {[catch {tee -variable route_log $route} message]} {
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point$} $route_log] {
+      lappend pins $pin
+    }
+    if {$retries == 2 || [llength $pins] == 0} {
+      error "eco: detailed route stopped: $message"
+    }
+    incr retries
+    global_route -start_incremental
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: the router named $pin, which is not a connected pin"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO: [$net getName] rerouted for $pin, which had no access point"
+    }
+    global_route -end_incremental
+  }
   set violations [detailed_route_num_drvs]
 
   # Rules back; a net that the router's repair passes rerouted has LEF spacing only
