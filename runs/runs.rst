@@ -299,3 +299,43 @@ record beside this file.
      -
      - 54,370 / 7,278 um2
      - ``r19_scan_order``
+   * - r20, 1.2 flow on the 1.1 RTL from an empty folder
+     - 2e2f2da
+     - routing (clock ECO stopped on DRT-1231)
+     - +37.9 (stage figures, routed)
+     - 0
+     - -0.5 FF (stage figures, before the ECOs)
+     - 0
+     - 0
+     - 54,732 / 7,324 um2
+     - ``r20_capture_gate``
+   * - r21, capture data gate at the centre of its flops
+     - 6b8f775 (gate placement of the trial)
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r20_capture_gate``
+   * - r21a, capture data gate beside the valid flop, intake gate
+     - 6b8f775
+     - clock tree
+     - +11.7 (stage figures)
+     - 0
+     - +4.4 FF (stage figures)
+     -
+     -
+     - 53,848 / 7,228 um2
+     - ``r20_capture_gate``
+   * - r22, 1.2 from an empty folder
+     - 6579363
+     - clock tree (in progress)
+     - +11.7 (stage figures)
+     - 0
+     - +4.4 FF (stage figures)
+     -
+     -
+     - 53,848 / 7,228 um2
+     - ``r20_capture_gate``

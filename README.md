@@ -58,15 +58,20 @@ ps and insertion 337.6 against 316.4 ps, the unit gates' clock-gating setup
 **Revision 1.2** is in progress on main and not released; a build of main
 is not release 1.1, which `git checkout 2e9559b` and `make signoff` rebuild.
 Since 1.1, main orders the scan chains by the built clock tree and sizes the
-top of the core_clk tree to its load (3e45fe4). On the 1.1 netlist, at the
-clock-tree stage (runs r19a to r19c, record
-[runs/r19_scan_order.rst](runs/r19_scan_order.rst)), the tree's hold buffers
-fell from 7,481 to 4,004, of which 95 remain on shift paths, and cells from
-57,852 to 54,372; the standby estimate moved only from 17.4% to 17.0%, as the
-breakdown of 1.1 predicted ([runs/r18_hold_standby.rst](runs/r18_hold_standby.rst)).
-Its standby budget rests on gating the lane capture data flops on a beat,
-reviewed before any RTL change (design review, Q1 to Q5 and I1 to I9); that
-RTL change, the intake gate on `hdr_valid` and routing of 1.2 are not done.
+top of the core_clk tree to its load (3e45fe4, record
+[runs/r19_scan_order.rst](runs/r19_scan_order.rst)), gates each monitor
+lane's 16 data capture flops on the lane's valid pin and opens the intake's
+input gate only on an accepted header (6b8f775), and lets the routed ECOs
+route again past a pin without an access point (6579363). At the clock-tree
+stage (run r22, built from an empty folder, record
+[runs/r20_capture_gate.rst](runs/r20_capture_gate.rst)) the standby estimate
+is 14.9% against 17.4% for 1.1, with 3,739 hold buffers (81 on shift paths
+only; 1.1: 7,481 at the tree), 53,848 cells, setup +11.7 ps at SS, hold
++4.4 ps at FF, core_clk insertion 328.9 ps and skew 48.8 ps, and capture skew
+at most 23.1 ps. `make lockstep` compares the working RTL with 1.1 cycle by
+cycle, including the lane FIFOs, the input register and each captured beat.
+Routing, the ECOs and sign-off of 1.2 are not finished, so none of these
+figures is signed off.
 
 **Release 1.0** (commit 90e4b65, run r15, `6_final.odb` sha256
 78e5ad887b258ae0) stays buildable: `git checkout 90e4b65` and `make
