@@ -478,3 +478,13 @@ tables; no patched netlist was timed.
      - none
      - None needed.
      - the reviewer's intake unit bench; ``make lockstep`` for 1.2
+
+The RTL change of 6b8f775 follows the fixes above. At the clock-tree stage of
+run r22 the gate enables have 41.9 to 42.5 ps of shift hold at FF (I1, Q4),
+the stage log names 68 capture flops and 4 data gates with the structure of
+Q3 (I2), the capture skew is 4.8 to 23.1 ps over the three corners and the
+capture clock slew at most 28.3 ps at TT (Q5), all on placement parasitics.
+``make lockstep`` against 1.1 passes and catches a gate opened by
+``capture_valid`` (I6, I8, I9). The routed figures, sign-off's shift timing
+and clock slew check, and the lane report of 1.2 are still to come, so Q1
+to Q5 and I1 are not yet closed on a routed database.
