@@ -133,14 +133,65 @@ not touched, 3.5 um from the nearest resized gate. ``flow/eco_route.tcl``
 now keeps the router's log, takes the wires off the nets on the named pins
 and routes again, at most twice (6579363). The r20 build folder was then
 partly overwritten by a restart on main, which rebuilt its synthesis and
-placement with the new RTL before it was stopped, so r20 ends at routing;
-its routed database served to try the retry.
+placement with the new RTL before it was stopped, so r20 ends at routing.
+
+Its routed database served to try the retry, on 4 threads beside r22. The
+clock ECO stopped on the same pin in its second pass, and the retry took the
+wire off ``net7650`` and routed again. The second detailed route did not
+start from the first one's result: its first pass read 19,577 violations, as
+a route from the guides does, where the first had read 517. The trial was
+stopped there to free r22's clock ECO, so whether the retry converges and
+what the longer route does to the ECO's predictions is not known. The trial
+also predicted 73.6 ps of clock slew at TT on one register pin after its
+edits, which the clock ECO's own check would have failed; r20's tree had
+95.6 ps of skew before the ECO, against 63.0 ps for r22.
+
+Routing of revision 1.2
+-----------------------
+
+r22 routed in 5,670 s on 8 threads with no overflow and no DRC marker. Stage
+figures of ``5_route.odb`` (router's parasitics, before the ECOs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r22 at global route
+     - r22 routed
+     - 1.1 routed (r17, before the ECO)
+   * - Setup at SS
+     - +6.2 ps
+     - +46.4 ps
+     -
+   * - Hold at FF
+     - +9.4 ps
+     - +1.0 ps
+     -
+   * - Cells
+     - 54,223
+     - 54,223
+     - 58,483 (after the ECOs)
+   * - Utilization
+     - 54.6%
+     - 54.6%
+     - 56.0% (after the ECOs)
+
+The clock ECO's lists, from the extracted routed database::
+
+   eco_clock_list: slow: 7085 core_clk registers from 259.2 to 322.2 ps, skew 63.0 ps
+   eco_clock_list: typical: 7878 register clock pins, worst slew 94.2 ps, 32 over 55 ps listed
+
+Insertion and skew at SS are within their limits (350 and 80 ps) before any
+clock edit; in r17 the same lists read 87.9 ps of skew.
 
 Left open
 ---------
 
-* Routing, the ECOs and sign-off of revision 1.2 (r22) are not finished in
-  this record; the standby ratio above is an estimate at the tree.
+* The ECOs, the final stage and sign-off of revision 1.2 (r22) are not
+  finished in this record; the standby ratio above is an estimate at the
+  tree, and the routed figures are the stage's own, not sign-off's.
+* The retry of a detailed route after DRT-1231 reroutes the whole design
+  from its guides (see above); it has not been seen to finish.
 * The valid flop's BUFx4 was picked by measurement once and stands in the
   hook by name. The lane report on the routed database is the check of the
   match; the flow does not measure it again.

@@ -331,11 +331,11 @@ record beside this file.
      - ``r20_capture_gate``
    * - r22, 1.2 from an empty folder
      - 6579363
-     - clock tree (in progress)
-     - +11.7 (stage figures)
+     - routing (ECOs in progress)
+     - +46.4 (stage figures, routed)
      - 0
-     - +4.4 FF (stage figures)
-     -
-     -
-     - 53,848 / 7,228 um2
+     - +1.0 FF (stage figures, before the ECOs)
+     - 0
+     - 0
+     - 54,223 cells
      - ``r20_capture_gate``

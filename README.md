@@ -68,10 +68,13 @@ stage (run r22, built from an empty folder, record
 is 14.9% against 17.4% for 1.1, with 3,739 hold buffers (81 on shift paths
 only; 1.1: 7,481 at the tree), 53,848 cells, setup +11.7 ps at SS, hold
 +4.4 ps at FF, core_clk insertion 328.9 ps and skew 48.8 ps, and capture skew
-at most 23.1 ps. `make lockstep` compares the working RTL with 1.1 cycle by
+at most 23.1 ps. Routed (r22, stage figures before the ECOs) it reads
+setup +46.4 ps at SS, hold +1.0 ps at FF, 54,223 cells (1.1: 58,483), no DRC
+marker, and core_clk insertion 322.2 ps with 63.0 ps of skew at SS on the
+extracted wires. `make lockstep` compares the working RTL with 1.1 cycle by
 cycle, including the lane FIFOs, the input register and each captured beat.
-Routing, the ECOs and sign-off of 1.2 are not finished, so none of these
-figures is signed off.
+The ECOs, the final stage and sign-off of 1.2 are not finished, so none of
+these figures is signed off.
 
 **Release 1.0** (commit 90e4b65, run r15, `6_final.odb` sha256
 78e5ad887b258ae0) stays buildable: `git checkout 90e4b65` and `make
