@@ -265,4 +265,29 @@ dict for {chain members} $chain_flops {
 }
 close $report
 close $order
-puts "Scan: chains in clock order, neighbours on one leaf net $same_leaf, on one unit gate $same_unit, across unit gates $other"
+
+# Buffers left without a load
+# Placement's repair buffered some of the old scan connections. Once the scan
+# inputs are connected again, those buffers drive nothing, and a driver without a
+# wire has no extraction, which the clock ECO's check refuses (run r22). They go,
+# and so does any buffer that fed only them.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+puts "Scan: chains in clock order, neighbours on one leaf net $same_leaf, on one unit gate $same_unit, across unit gates $other, $removed buffers without a load removed"

@@ -184,12 +184,32 @@ The clock ECO's lists, from the extracted routed database::
 Insertion and skew at SS are within their limits (350 and 80 ps) before any
 clock edit; in r17 the same lists read 87.9 ps of skew.
 
+The clock ECO split 3 nets, sized up 7 drivers and routed its 25 nets to no
+violation, without DRT-1231. Its own check after the reroute then stopped
+the stage, the first time that check ran inside the recipe::
+
+   Found 23 unannotated drivers.
+   Error: eco_clock_check.tcl, 23 eco_clock_check: the timer does not see the extraction of every net
+
+The 23 drivers are buffers that placement's repair put on the old scan
+connections (``wire6575`` and the like). Once the chains were ordered again
+at the tree, they drove nothing, had no wire and so no extraction. The tree
+database of r22 holds 60 such buffers, counting the ones that fed only
+others. ``flow/scan_order.tcl`` now removes every buffer left without a load
+after it connects the chains. The removal was tried on r22's tree database
+(60 removed of 58,269 instances) but has not yet run inside a flow, and r22
+stops at the clock ECO, so its hold ECO, final stage and sign-off were not
+run. The check did its job: 1.1's database had no such driver, and the
+figures above do not depend on these buffers.
+
 Left open
 ---------
 
-* The ECOs, the final stage and sign-off of revision 1.2 (r22) are not
-  finished in this record; the standby ratio above is an estimate at the
-  tree, and the routed figures are the stage's own, not sign-off's.
+* The hold ECO, the final stage and sign-off of revision 1.2 are not run:
+  r22 stopped at the clock ECO's check, and the fix changes the clock-tree
+  stage, so the next build starts again from an empty folder. The standby
+  ratio above is an estimate at the tree, and the routed figures are the
+  stage's own, not sign-off's.
 * The retry of a detailed route after DRT-1231 reroutes the whole design
   from its guides (see above); it has not been seen to finish.
 * The valid flop's BUFx4 was picked by measurement once and stands in the

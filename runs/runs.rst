@@ -331,7 +331,7 @@ record beside this file.
      - ``r20_capture_gate``
    * - r22, 1.2 from an empty folder
      - 6579363
-     - routing (ECOs in progress)
+     - clock ECO (its check found 23 drivers without extraction)
      - +46.4 (stage figures, routed)
      - 0
      - +1.0 FF (stage figures, before the ECOs)

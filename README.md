@@ -73,8 +73,11 @@ setup +46.4 ps at SS, hold +1.0 ps at FF, 54,223 cells (1.1: 58,483), no DRC
 marker, and core_clk insertion 322.2 ps with 63.0 ps of skew at SS on the
 extracted wires. `make lockstep` compares the working RTL with 1.1 cycle by
 cycle, including the lane FIFOs, the input register and each captured beat.
-The ECOs, the final stage and sign-off of 1.2 are not finished, so none of
-these figures is signed off.
+The clock ECO of r22 stopped on its own check: 23 buffers that the scan
+reordering had left without a load had no extraction. The tree stage now
+removes such buffers (not yet run inside a flow), so the hold ECO, the final
+stage and sign-off of 1.2 have not run, and none of these figures is signed
+off.
 
 **Release 1.0** (commit 90e4b65, run r15, `6_final.odb` sha256
 78e5ad887b258ae0) stays buildable: `git checkout 90e4b65` and `make
