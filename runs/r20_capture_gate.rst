@@ -196,10 +196,15 @@ connections (``wire6575`` and the like). Once the chains were ordered again
 at the tree, they drove nothing, had no wire and so no extraction. The tree
 database of r22 holds 60 such buffers, counting the ones that fed only
 others. ``flow/scan_order.tcl`` now removes every buffer left without a load
-after it connects the chains. The removal was tried on r22's tree database
-(60 removed of 58,269 instances) but has not yet run inside a flow, and r22
-stops at the clock ECO, so its hold ECO, final stage and sign-off were not
-run. The check did its job: 1.1's database had no such driver, and the
+after it connects the chains. The clock-tree stage of 051d343 ran again on r22's
+placement (r22b, 8 threads, 921 s) and logged::
+
+   Scan: chains in clock order, neighbours on one leaf net 7123, on one unit gate 632, across unit gates 54, 60 buffers without a load removed
+   [INFO RSZ-0032] Inserted 3742 hold buffers.
+
+with 53,791 cells, setup +11.7 ps at SS, unit gate setup +22.7 ps and hold
++4.4 ps at FF, as before the fix. r22 stops at the clock ECO, so its hold
+ECO, final stage and sign-off were not run. The check did its job: 1.1's database had no such driver, and the
 figures above do not depend on these buffers.
 
 Left open

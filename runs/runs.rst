@@ -339,3 +339,13 @@ record beside this file.
      - 0
      - 54,223 cells
      - ``r20_capture_gate``
+   * - r22b, r22's placement, clock tree of 051d343
+     - 051d343
+     - clock tree
+     - +11.7 (stage figures)
+     - 0
+     - +4.4 FF (stage figures)
+     -
+     -
+     - 53,791 cells
+     - ``r20_capture_gate``

@@ -75,7 +75,7 @@ extracted wires. `make lockstep` compares the working RTL with 1.1 cycle by
 cycle, including the lane FIFOs, the input register and each captured beat.
 The clock ECO of r22 stopped on its own check: 23 buffers that the scan
 reordering had left without a load had no extraction. The tree stage now
-removes such buffers (not yet run inside a flow), so the hold ECO, the final
+removes such buffers (60 at the tree, run r22b), so the hold ECO, the final
 stage and sign-off of 1.2 have not run, and none of these figures is signed
 off.
 
