@@ -19,10 +19,11 @@ to_ns = "workload_window_end_ns"
 # Clock-domain crossings in func
 # Each monitor lane's FIFO pointers, drop count and the tracker's init flag cross
 # through two-flop synchronizers. The top bit of a binary count equals its Gray
-# code's, so synthesis keeps that register under either name, lane by lane.
+# code's, so synthesis keeps that register under either name, lane by lane, on the
+# writing side (write_ptr, drop_binary) and the reading side (read_ptr) alike.
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_sub[*].u_capture.write_gray", "g_sub[*].u_capture.write_ptr[3]", "g_sub[*].u_capture.drop_gray", "g_sub[*].u_capture.drop_binary[3]", "g_sub[*].u_tracker.read_gray", "g_sub[*].u_tracker.init_done"]
+from = ["g_sub[*].u_capture.write_gray", "g_sub[*].u_capture.write_ptr[3]", "g_sub[*].u_capture.drop_gray", "g_sub[*].u_capture.drop_binary[3]", "g_sub[*].u_tracker.read_gray", "g_sub[*].u_tracker.read_ptr[3]", "g_sub[*].u_tracker.init_done"]
 reason = "Gray-coded FIFO pointers and drop count, one bit changing per write or drop; init_done is a level held until the next core reset"
 
 [[crossing]]
