@@ -86,6 +86,8 @@ def main():
         "in func the monitor data are valid 600 ps either side of mon_clkK and the",
         "update data 900 ps either side of upd_clkK; in shift every port has 30% of its",
         "clock's period. The SDC's 5% derates, uncertainties, port drivers and loads apply.",
+        "In shift scan_en is left free, so that the data capture flops behind each lane's",
+        "data gate are timed; a monitor lane's hold slack includes its gate's enable pin.",
         "Skews and upd_clk insertion are scripts/clock_figures.tcl's, measured in func",
         f"(limits: capture skew {CAPTURE_SKEW_PS}, pin skew {PIN_SKEW_PS}, upd_clk insertion "
         f"{UPD_CLK_INSERTION_PS}); mon_clk insertion is the",

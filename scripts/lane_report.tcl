@@ -26,6 +26,15 @@ read_db $::env(ODB)
 unset -nocomplain ::env(MRC_SCAN_EN_FREE)
 set ::clock_tree_built 1
 source constraints/$mode.sdc
+# OpenSTA passes no clock edge through a gate whose test enable is held at 1, so in
+# shift the lanes' 16 data capture flops behind their data gate would go untimed
+# (1 of 17 capture flops a lane on r22's routed database). scan_en is left free
+# instead, as in the flow's timing report, and its own paths, static through a
+# shift, are left out; sign-off's shift timing holds it at 1 and times the gates.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 
 # Parasitics after the SDC, since a load set after read_spef is timed wrongly
 read_spef $::env(SPEF)
