@@ -111,11 +111,20 @@ route: cts
 # 5_3_clock.odb; its lists come from the extracted wires, one corner a session
 # (flow/eco_clock_list.tcl). After the reroute, flow/eco_clock_check.tcl lists every
 # register and SRAM clock pin over 60 ps at TT on the new extraction, with the ECO's
-# prediction, and fails the stage on a register pin over 60 ps.
+# prediction, and fails the stage on a register pin over 60 ps, after a second round
+# (below) where the first leaves one.
 ECO_CLOCK := $(WORK)/eco_clock
 ECO_CLOCK_LIST = ODB=$(RESULTS)/5_3_fillcell.odb SPEF=$(ECO_CLOCK)/5_3_fillcell.spef MODE=func FLOW_HOME=$(FLOW_HOME) \
 	CORNER=$(1) LIB_FILES="$(2)" OUT=$(ECO_CLOCK)/$(3).txt $(4) \
 	openroad -exit -no_init -threads 2 flow/eco_clock_list.tcl > $(ECO_CLOCK)/$(3).log 2>&1 || { tail $(ECO_CLOCK)/$(3).log; false; }
+# $(1) SPEF name, $(2) prediction list, $(3) report name
+ECO_CLOCK_CHECK = ODB=$(RESULTS)/5_3_clock.odb SPEF=$(ECO_CLOCK)/$(1).spef MODE=func CORNER=typical FLOW_HOME=$(FLOW_HOME) \
+	LIB_FILES="$(TYPICAL_LIBS)" PREDICTED=$(ECO_CLOCK)/$(2).txt OUT=$(ECO_CLOCK)/$(3).txt \
+	openroad -exit -no_init -threads 2 flow/eco_clock_check.tcl 2>&1 | tee $(ECO_CLOCK)/$(3).log
+# When the check finds a register clock pin over the limit, a second round gives
+# each register pin over this floor (ps at TT, on the first round's extraction) a
+# buffer of its own (the isolate edit), and the check runs again on its reroute.
+ECO_CLOCK_SECOND_FLOOR := 57
 ECO_CLOCK_INPUTS := flow/eco_clock.tcl flow/eco_clock_list.tcl flow/eco_clock_check.tcl flow/eco_session.tcl flow/eco_route.tcl \
 	constraints/func.sdc
 eco-clock: route
@@ -127,9 +136,19 @@ eco-clock: route
 		ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_3_clock.odb PREDICTED_LIST=$(ECO_CLOCK)/predicted.txt \
 			SLEW_LIST=$(ECO_CLOCK)/slew.txt ARRIVAL_LIST=$(ECO_CLOCK)/arrival.txt SLOW_LIB_FILES="$(SLOW_LIBS)" \
 			openroad -exit -no_init -threads $(NUM_CORES) flow/eco_clock.tcl 2>&1 | tee $(LOGS)/5_3_eco_clock.log && \
-		ODB=$(RESULTS)/5_3_clock.odb SPEF=$(ECO_CLOCK)/5_3_clock.spef MODE=func CORNER=typical FLOW_HOME=$(FLOW_HOME) \
-			LIB_FILES="$(TYPICAL_LIBS)" PREDICTED=$(ECO_CLOCK)/predicted.txt OUT=$(ECO_CLOCK)/check.txt \
-			openroad -exit -no_init -threads 2 flow/eco_clock_check.tcl 2>&1 | tee $(ECO_CLOCK)/check.log)
+		{ $(call ECO_CLOCK_CHECK,5_3_clock,predicted,check) || \
+		  { grep -q 'register clock pins over' $(ECO_CLOCK)/check.log && \
+		    echo "eco-clock: register clock pins over the limit after the first round; second round" && \
+		    mv $(RESULTS)/5_3_clock.odb $(RESULTS)/5_3_clock_first.odb && \
+		    ODB=$(RESULTS)/5_3_clock_first.odb SPEF=$(ECO_CLOCK)/5_3_clock.spef MODE=func FLOW_HOME=$(FLOW_HOME) \
+			CORNER=typical LIB_FILES="$(TYPICAL_LIBS)" OUT=$(ECO_CLOCK)/slew_second.txt SLEW_FLOOR=$(ECO_CLOCK_SECOND_FLOOR) \
+			openroad -exit -no_init -threads 2 flow/eco_clock_list.tcl > $(ECO_CLOCK)/slew_second.log 2>&1 && \
+		    grep -h '^eco_clock_list' $(ECO_CLOCK)/slew_second.log && \
+		    ECO_IN=$(RESULTS)/5_3_clock_first.odb ECO_OUT=$(RESULTS)/5_3_clock.odb ECO_CLOCK_EDITS=isolate \
+			PREDICTED_LIST=$(ECO_CLOCK)/predicted_second.txt SLEW_LIST=$(ECO_CLOCK)/slew_second.txt \
+			ARRIVAL_LIST=$(ECO_CLOCK)/arrival.txt SLOW_LIB_FILES="$(SLOW_LIBS)" \
+			openroad -exit -no_init -threads $(NUM_CORES) flow/eco_clock.tcl 2>&1 | tee $(LOGS)/5_3_eco_clock_second.log && \
+		    $(call ECO_CLOCK_CHECK,5_3_clock_second,predicted_second,check_second); }; })
 
 # ECO on the routed database, for the last misses of sign-off. It reads the clock
 # ECO's result (5_3_clock.odb) and writes 5_4_eco.odb; the edits are the script's

@@ -15,6 +15,9 @@
 #         the target
 #   skew  registers earlier than the latest register less the skew goal get
 #         buffers on their clock pin, one chain for the early loads of a net
+#   isolate  (a second round, not in the default) each listed register clock pin
+#         gets a buffer beside it, fed from its net, one for the listed pins of a
+#         net that lie within group_radius of each other
 # The rest of the clock tree, and every other net, keeps its wires.
 
 foreach name {ECO_IN ECO_OUT SLOW_LIB_FILES SLEW_LIST ARRIVAL_LIST} {
@@ -32,7 +35,7 @@ if {[info exists ::env(ECO_CLOCK_EDITS)] && $::env(ECO_CLOCK_EDITS) ne ""} {
   set edits [expr {$::env(ECO_CLOCK_EDITS) eq "none" ? {} : $::env(ECO_CLOCK_EDITS)}]
 }
 foreach edit $edits {
-  if {$edit ni {slew skew}} {
+  if {$edit ni {slew skew isolate}} {
     error "eco_clock: unknown edit $edit"
   }
 }
@@ -337,6 +340,51 @@ if {"slew" in $edits} {
     }
   }
   puts "ECO clock: $split_nets nets split, $sized_nets drivers sized up"
+}
+
+# Isolate: the second round, on the extraction after the first round's reroute.
+# In run r23 the first round split a notice leaf of 6 loads over 114 um and left
+# two flops 18 um from its BUFx12 driver; the rerouted wire reached them 18.6 ps
+# after the driver's output, past the far groups' buffers, and one read 60.5 ps
+# at TT against the driver's 16.9 ps. A bigger driver barely changes a slew that
+# the wire makes, so each listed register pin gets a buffer of its own beside it.
+if {"isolate" in $edits} {
+  set nets {}
+  dict for {pin value} $slews {
+    set iterm [pin_iterm $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend nets [[$iterm getNet] getName] $iterm
+  }
+  set isolated 0
+  dict for {name left} $nets {
+    while {[llength $left] > 0} {
+      set seed [lindex $left 0]
+      set group {}
+      set rest {}
+      foreach load $left {
+        if {[distance [centre $load] [centre $seed]] <= $group_radius} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set left $rest
+      set at [centroid $group]
+      set cell [expr {[llength $group] <= 4 ? "BUFx2_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
+      insert_buffer -buffer_cell $cell -load_pins [lmap load $group {iterm_pin $load}] -location $at \
+        -buffer_name clkeco_isolate_${made}_ -net_name clkeco_isolate_net_${made}_
+      mark_clock [lindex $group 0]
+      lappend patch_cells [[net_driver [[lindex $group 0] getNet]] getInst]
+      incr made
+      incr isolated
+      puts [format "ECO clock: %s: %d listed registers at (%.1f, %.1f) behind %s of their own" \
+        $name [llength $group] {*}$at $cell]
+    }
+  }
+  estimate_parasitics -placement
+  puts "ECO clock: $isolated buffers beside listed registers"
 }
 
 # Skew
