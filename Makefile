@@ -210,17 +210,21 @@ clock-figures:
 	set -o pipefail; ODB=$(CLOCK_ODB) LIB_FILES="$(SLOW_LIBS)" \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_figures.tcl 2>&1 | tee $(BUILD)/figures/clock.log
 
-# The figures must fail on a lane whose capture flop is moved away from its pins
+# The figures must fail on a lane whose capture flop, or whose data gate, is moved
+# away from its pins
 clock-figures-fails:
 	@mkdir -p $(BUILD)/checks
-	@ODB=$(CLOCK_ODB) openroad -exit -no_init scripts/clock_figures_bad.tcl > $(BUILD)/checks/clock_bad_make.log 2>&1 || \
-		{ cat $(BUILD)/checks/clock_bad_make.log; echo "clock-figures-fails: the bad database was not made"; exit 1; }
-	@ODB=$(BUILD)/checks/clock_bad.odb PARASITICS=placement LIB_FILES="$(SLOW_LIBS)" \
-		openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_figures.tcl > $(BUILD)/checks/clock_bad.log 2>&1; \
-	status=$$?; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL capture_skew_lane0' $(BUILD)/checks/clock_bad.log; then \
-		echo "clock-figures-fails: the moved capture flop was caught"; \
-	else cat $(BUILD)/checks/clock_bad.log; echo "clock-figures-fails: expected a failing lane 0, got status $$status"; exit 1; fi
+	@for move in valid gate; do \
+		MOVE=$$move ODB=$(CLOCK_ODB) OUT=$(BUILD)/checks/clock_bad_$$move.odb openroad -exit -no_init scripts/clock_figures_bad.tcl \
+			> $(BUILD)/checks/clock_bad_$${move}_make.log 2>&1 || \
+			{ cat $(BUILD)/checks/clock_bad_$${move}_make.log; echo "clock-figures-fails: the bad database ($$move) was not made"; exit 1; }; \
+		ODB=$(BUILD)/checks/clock_bad_$$move.odb PARASITICS=placement LIB_FILES="$(SLOW_LIBS)" \
+			openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_figures.tcl > $(BUILD)/checks/clock_bad_$$move.log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL capture_skew_lane0' $(BUILD)/checks/clock_bad_$$move.log; then \
+			echo "clock-figures-fails: the moved capture $$move cell was caught"; \
+		else cat $(BUILD)/checks/clock_bad_$$move.log; echo "clock-figures-fails: expected a failing lane 0 with the $$move cell moved, got status $$status"; exit 1; fi; \
+	done
 
 # Placed timing per mode at the slow corner
 timing: place
