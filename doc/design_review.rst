@@ -485,6 +485,37 @@ the stage log names 68 capture flops and 4 data gates with the structure of
 Q3 (I2), the capture skew is 4.8 to 23.1 ps over the three corners and the
 capture clock slew at most 28.3 ps at TT (Q5), all on placement parasitics.
 ``make lockstep`` against 1.1 passes and catches a gate opened by
-``capture_valid`` (I6, I8, I9). The routed figures, sign-off's shift timing
-and clock slew check, and the lane report of 1.2 are still to come, so Q1
-to Q5 and I1 are not yet closed on a routed database.
+``capture_valid`` (I6, I8, I9). On the routed database of run r24 (release 1.2), each finding's test gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50
+
+   * - No.
+     - Result on the routed database (run r24)
+   * - Q1
+     - The scan shift check reads 21 of 21 chains.
+   * - Q2
+     - 3,742 hold buffers at the tree and 3,965 routed (97 on shift paths
+       only, 1.1: 3,708). On the extraction no input missed hold before the
+       ECO, and 59 were under the 8 ps margin at FF, one on a shift path.
+       The margin stays at 10 ps. Sign-off's hold at FF is +7.9 ps.
+   * - Q3
+     - The clock-tree log names 68 capture flops and 4 data gates. The lane
+       report times 17 flops a lane, and the standby breakdown puts 0.009 mW
+       on the lane noise (1.1: 0.152 mW).
+   * - Q4
+     - Sign-off's shift timing passes at SS, TT and FF (hold +7.9 ps at FF).
+       The lane report's capture hold in shift, gate enables included, is
+       17.2 to 57.1 ps.
+   * - Q5
+     - Capture skew 11.2 to 32.8 ps at SS, 6.8 to 20.7 ps at TT and 5.2 to
+       14.5 ps at FF. Sign-off's clock slew check passes with 53.7 ps at TT on
+       all 7,866 register clock pins, the 68 capture pins among them.
+   * - I1
+     - As Q4. The enables' hold is inside the lane report's capture hold.
+   * - I2
+     - The clock figures count 17 flops a lane. Their bad inputs now include
+       lane 0's data gate moved to the west edge, which reads 483.8 ps of
+       capture skew on the tree database and 485.3 ps on the release
+       database (placement parasitics for the moved cell) and fails.

@@ -349,3 +349,33 @@ record beside this file.
      -
      - 53,791 cells
      - ``r20_capture_gate``
+   * - r22c, r22's clock ECO database with the 60 unloaded buffers removed (trial)
+     - 9ef9a55
+     - sign-off (FAIL: crossings, record)
+     - +48.4 (sign-off)
+     - 0
+     - +2.9 FF (sign-off)
+     - 0
+     - 0
+     - idle ratio 14.9%
+     - ``r23_release_1_2``
+   * - r23, first release build from an empty folder
+     - 9ef9a55, then 8d40818
+     - clock ECO (first round 60.5 ps; machine restart in the second)
+     - 
+     - 0
+     - 
+     - 0
+     - 0
+     - 53,791 cells at the tree
+     - ``r23_release_1_2``
+   * - r24, release 1.2 from an empty folder
+     - 8d40818
+     - sign-off (PASS, --record and --release)
+     - +48.9 (sign-off)
+     - 0
+     - +7.9 FF (sign-off)
+     - 0
+     - 0
+     - 54,214 / 7,269 um2
+     - ``r23_release_1_2``
