@@ -163,7 +163,7 @@ as soon as the final stage had written it, ended::
 and wrote ``runs/signoff.csv``. A second whole run with ``--release`` on the
 same database ended::
 
-   RELEASE_VERDICT
+   SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
