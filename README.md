@@ -11,7 +11,7 @@ rank's requests meanwhile. It is one flat level, `mrc`, in ASAP7 at an
 
 ![Floorplan of mrc: the hold ring pairs across the middle, the trim tables in a column at the east edge, cells coloured by unit, ports by edge](doc/floorplan.png)
 
-The picture is the routed database of run r18 (release 1.1), drawn by `make pictures`,
+The picture is the routed database of run r24 (release 1.2), drawn by `make pictures`,
 which also writes [doc/clock_top.png](doc/clock_top.png) (the core_clk tree
 from the pin to the first clock gates) and [doc/layout.png](doc/layout.png)
 (the routed GDS, M4 to M7). Cells that synthesis left unnamed take the unit
@@ -19,65 +19,51 @@ of the named cells on their nets.
 
 ## Status
 
-**Release 1.1** is the release, at commit 2e9559b (the flow, RTL and
-sign-off configuration that built and judged the release database, run r18;
-the commits after it change only documents). It moves the 57 unit and SRAM gates
-to the root of the core_clk tree for standby power (record
-[runs/r16_standby.rst](runs/r16_standby.rst)) and mends the routed tree's
-clock slew and skew by a scripted clock ECO (record
-[runs/r18_clock_eco.rst](runs/r18_clock_eco.rst)). The routed, extracted
-design of run r18 went through a whole `signoff run` in both modes at SS,
-TT and FF, with `--record` and with `--release`:
+**Release 1.2** is the release, at commit 8d40818 (the flow, RTL and
+sign-off configuration that built and judged the release database, run
+r24). The commits after it change documents and records, and add a second
+bad input to the clock figures' own check (feeec0b), which the release
+database was run against. Revision 1.2 is a power and area revision with
+the same behaviour at every port in every cycle as 1.1 (`make lockstep`).
+It orders the scan chains by the built clock tree and sizes the tree's top
+to its load (record [runs/r19_scan_order.rst](runs/r19_scan_order.rst)),
+gates each monitor lane's 16 data capture flops on the lane's valid pin and
+opens the intake's input gate only on an accepted header
+([runs/r20_capture_gate.rst](runs/r20_capture_gate.rst)), and mends the
+routed clock tree in up to two rounds
+([runs/r23_release_1_2.rst](runs/r23_release_1_2.rst)).
+
+Run r24 built the release commit from an empty build folder with `make
+signoff` on 8 threads in 4 h 21 min (the flow's stages 3 h 8 min, the
+hand-off, own scripts and sign-off the rest). Its routed, extracted database
+went through a whole `signoff run` in both modes at SS, TT and FF, with
+`--record` and then with `--release`:
 
 ```
 SIGNOFF PASS mrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-Its `6_final.odb` has sha256 d8f90a45f9df18fa and its GDS 2931fba452a7bb1c.
-Both came out bit for bit the same from a second build of the ECO and final
-stages in a copy of the flow folder. `make signoff` on 8 threads from a
-checkout of the release commit builds it; every stage before the ECOs had
-the same input contents as in run r17 (the content stamps matched), but a
-rebuild of 1.1 from an empty build folder was not run. The flow's
-stages took about 2 h 35 min in runs r17 and r18 together (synthesis to
-routing in r17, the two ECO stages and the final stage in r18), and the
-hand-off, own scripts and sign-off about an hour more.
+Its `6_final.odb` has sha256 a565b110408c6c79 and its GDS 831378fbde726654.
 
-One own target stays open: the idle ratio, 17.4% against 15% (1.418 against
-8.160 mW, sign-off's power check at TT; release 1.0: 27.9%). What runs in
-standby is the root and standby branch (0.365 mW), the logic, hold buffers
-and leakage on the always-on paths (0.385 mW), the monitor lanes (0.219 mW),
-the free-running flops (0.177 mW) and the update lane clock and registers
-(0.094 mW); it is listed in [signoff/pending](signoff/pending). Every other
-target that release 1.0 met is met. Figures that moved towards their limits
-against 1.0: setup +31.3 against +49.9 ps, core_clk skew 61.3 against 42.0
-ps and insertion 337.6 against 316.4 ps, the unit gates' clock-gating setup
-+31.3 (now at the root) against +307.3 ps, and 58,483 against 56,869 cells.
+Every own target is met, the idle ratio among them: 14.9% against at most
+15% (1.181 against 7.938 mW of standard cells by sign-off's power check at
+TT over the bench's idle and workload windows, as in 1.0 and 1.1; 1.1 read
+17.4% and 1.0 27.9%). Nothing is pending in
+[signoff/pending](signoff/pending).
 
-**Revision 1.2** is in progress on main and not released; a build of main
-is not release 1.1, which `git checkout 2e9559b` and `make signoff` rebuild.
-Since 1.1, main orders the scan chains by the built clock tree and sizes the
-top of the core_clk tree to its load (3e45fe4, record
-[runs/r19_scan_order.rst](runs/r19_scan_order.rst)), gates each monitor
-lane's 16 data capture flops on the lane's valid pin and opens the intake's
-input gate only on an accepted header (6b8f775), and lets the routed ECOs
-route again past a pin without an access point (6579363). At the clock-tree
-stage (run r22, built from an empty folder, record
-[runs/r20_capture_gate.rst](runs/r20_capture_gate.rst)) the standby estimate
-is 14.9% against 17.4% for 1.1, with 3,739 hold buffers (81 on shift paths
-only; 1.1: 7,481 at the tree), 53,848 cells, setup +11.7 ps at SS, hold
-+4.4 ps at FF, core_clk insertion 328.9 ps and skew 48.8 ps, and capture skew
-at most 23.1 ps. Routed (r22, stage figures before the ECOs) it reads
-setup +46.4 ps at SS, hold +1.0 ps at FF, 54,223 cells (1.1: 58,483), no DRC
-marker, and core_clk insertion 322.2 ps with 63.0 ps of skew at SS on the
-extracted wires. `make lockstep` compares the working RTL with 1.1 cycle by
-cycle, including the lane FIFOs, the input register and each captured beat.
-The clock ECO of r22 stopped on its own check: 23 buffers that the scan
-reordering had left without a load had no extraction. The tree stage now
-removes such buffers (60 at the tree, run r22b), so the hold ECO, the final
-stage and sign-off of 1.2 have not run, and none of these figures is signed
-off.
+Against 1.1, the cells fall from 58,483 to 54,214 and the hold buffers from
+7,937 to 3,965, setup at SS rises from +31.3 to +48.9 ps, and hold at FF
+is +7.9 ps (1.1: +8.1 ps). The lane capture skew rises from at most
+14.3 ps to at most 32.8 ps at SS, since 16 of each lane's 17 flops now sit
+behind the data gate, and the core_clk skew is 66.2 ps (1.1: 61.3 ps).
+
+**Release 1.1** (commit 2e9559b, run r18, `6_final.odb` sha256
+d8f90a45f9df18fa) stays buildable: `git checkout 2e9559b` and `make
+signoff` on 8 threads. Its stages before the ECOs were built in run r17 and
+were not rebuilt from an empty folder. It signed off with `SIGNOFF PASS`
+with `--record` and `--release`, and its idle ratio was 17.4% (1.418
+against 8.160 mW); its target table is in the README of 310397a.
 
 **Release 1.0** (commit 90e4b65, run r15, `6_final.odb` sha256
 78e5ad887b258ae0) stays buildable: `git checkout 90e4b65` and `make
@@ -88,44 +74,44 @@ its idle figures again (2.416 against 8.649 mW, 27.9%). Its sign-off ended
 levels, faults` with `--release`; its target table is in the README
 of be283af.
 
-The table is release 1.1's (run r18, database of commit 493edf7, flow and
-RTL unchanged up to the release commit).
+The table is release 1.2's (run r24, commit 8d40818).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in func and shift | WNS >= 0 at SS, TT, FF | +31.3 ps SS (sign-off) | r18 |
-| Hold in func and shift | >= 0 | +10.8 ps SS, +11.1 ps TT, +8.1 ps FF (sign-off; r07: -18.1 ps FF) | r18 |
-| Lane capture hold in shift | >= 0 | 18.3 to 58.8 ps at every corner (lane report; r06: -204.4 ps) | r18 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | r18 |
-| Clock slew at register pins | 60 ps | 55.1 ps at TT, 0 of 7,866 pins over (r17: 141.5 ps) | r18 |
-| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r18 |
-| Final netlist against synthesized netlist (equiv) | proved | proved | r18 |
-| Final netlist against the RTL (rtl) | proved | 7,945 of 7,949 registers' next states proved, 0 differences in 64 random runs | r18 |
-| Clock-domain crossings | listed and structured | pass | r18 |
-| Bench on both netlists (gatesim) | pass | pass | r18 |
-| Static IR drop per rail, bumps as feed points | 3% | 1.331% (9.3 mV, VSS; VDD 1.326%) | r18 |
-| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, r18 |
-| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, r18 |
-| Oldest held request, drift injection at the slowest ready | 700, 730, 760 cycles | 460, 458, 453 | bench `drift`, r18 |
-| Hold start and last code inside each rank's refresh | 236 cycles | hold ends by 169, last code by 166 | bench `drift`, r18 |
-| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, r18 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r18 |
-| Cells (estimate 50,000) | nearest 50,000 | 49,693 synthesized, 58,483 routed | r18 |
-| Die area | at most 21,600 um2 | 21,396 um2 | r18 |
-| core_clk insertion at SS | 350 ps | 337.6 ps | r18, routed, `make clock-figures` |
-| core_clk skew at SS | 80 ps | 61.3 ps (r17: 87.9 ps) | r18, routed, `make clock-figures` |
-| Unit gate clock-gating setup at SS | >= 0 | +31.3 ps, hold +156.1 ps at FF | r18, routed, `make root-gates` |
-| upd_clk insertion to its pins | 420 ps | 332.5 to 338.6 ps | r18, routed |
-| Monitor lane capture skew | 60 ps | 2.0 to 14.3 ps | r18, routed, lane report |
-| Update lane pin skew | 80 ps | 3.4 to 14.4 ps | r18, routed, lane report |
-| Idle standard-cell power against full load | <= 15% | 17.4% (1.418 against 8.160 mW, TT, miss) | r18, sign-off's power check |
-| Flops behind clock gates | >= 90% | 95.14% (final netlist) | r18 |
-| SLVT share of instances | <= 32% | 11.87% (final netlist) | r18 |
-| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r18 |
-| No control output unknown after reset (four-state) | 0 | 0 | r18 |
-| Outputs differing after reset from random starts (two-state) | 0 | 0 of 8 runs | `make two-state-reset`, r18 |
-| Hand-off models against the block | within 15 ps, every port | 1,063 and 1,076 values, worst 1.6 ps | `make handoff-check`, r18 |
-| Utilization at floorplan | 52% | 52.3%; 56.0% routed | r18 |
+| Setup in func and shift | WNS >= 0 at SS, TT, FF | +48.9 ps SS (sign-off; 1.1: +31.3 ps) | r24 |
+| Hold in func and shift | >= 0 | +12.7 ps SS, +10.8 ps TT, +7.9 ps FF (sign-off) | r24 |
+| Lane capture hold in shift | >= 0 | 17.2 to 57.1 ps at every corner, gate enables included (lane report) | r24 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | r24 |
+| Clock slew at register pins | 60 ps | 53.7 ps at TT, 0 of 7,866 pins over | r24 |
+| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r24 |
+| Final netlist against synthesized netlist (equiv) | proved | proved | r24 |
+| Final netlist against the RTL (rtl) | proved | all but 4 of 25,628 compare points proved, those 4 on 20,000 random cycles | r24 |
+| Clock-domain crossings | listed and structured | pass | r24 |
+| Bench on both netlists (gatesim) | pass | pass | r24 |
+| Static IR drop per rail, bumps as feed points | 3% | 1.311% (9.2 mV, VSS; VDD 1.307%) | r24 |
+| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, r24 |
+| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, r24 |
+| Oldest held request, drift injection at the slowest ready | 700, 730, 760 cycles | 460, 458, 453 | bench `drift`, r24 |
+| Hold start and last code inside each rank's refresh | 236 cycles | hold ends by 169, last code by 166 | bench `drift`, r24 |
+| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, r24 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r24 |
+| Cells (estimate 50,000) | nearest 50,000 | 49,401 synthesized, 54,214 routed (1.1: 49,693 and 58,483) | r24 |
+| Hold buffers | explained by class | 3,742 at the tree, 3,965 routed (1.1: 7,937), by class in the run record | r24, `make hold-buffers` |
+| Die area | at most 21,600 um2 | 21,337 um2 (169.103 x 126.176 um) | r24 |
+| core_clk insertion at SS | 350 ps | 322.4 ps | r24, routed, `make clock-figures` |
+| core_clk skew at SS | 80 ps | 66.2 ps | r24, routed, `make clock-figures` |
+| Unit gate clock-gating setup at SS | >= 0 | +67.1 ps, hold +158.8 ps at FF, both modes | r24, routed, `make root-gates` |
+| upd_clk insertion to its pins | 420 ps | 339.6 to 345.4 ps | r24, routed |
+| Monitor lane capture skew | 60 ps | 5.2 to 32.8 ps over SS, TT and FF | r24, routed, lane report |
+| Update lane pin skew | 80 ps | 10.3 to 13.8 ps | r24, routed, lane report |
+| Idle standard-cell power against full load | <= 15% | 14.9% (1.181 against 7.938 mW, TT; 1.1: 17.4%) | r24, sign-off's power check |
+| Flops behind clock gates | >= 90% | 95.96% (final netlist) | r24 |
+| SLVT share of instances | <= 32% | 14.24% (final netlist) | r24 |
+| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r24 |
+| No control output unknown after reset (four-state) | 0 | 0 | r24 |
+| Outputs differing after reset from random starts (two-state) | 0 | 0 of 8 runs | `make two-state-reset`, r24 |
+| Hand-off models against the block | within 15 ps, every port | 1,063 and 1,076 values, worst 1.7 ps | `make handoff-check`, r24 |
+| Utilization at floorplan | 52% | 52.3%; 54.5% routed (stage figure), 55.2% by sign-off | r24 |
 
 Setup and hold are sign-off's figures (extracted parasitics, 5% OCV). The
 SRAM timing rests on derived slow and fast views, so every figure that
@@ -155,6 +141,14 @@ report that gave their reason:
   the 1.0 and 1.1 blocks side by side and compares every output, the ring
   counts, age bounds and notice state in every cycle.
 
+- 6b8f775: revision 1.2 for standby power (the breakdown of release 1.1,
+  17.4% against 15%): each monitor lane's 16 data capture flops behind a
+  clock gate at the pins opened by the lane's valid pin, and the intake's
+  input gate opened only on an accepted header. It went through a review
+  from the requirements and the specification (I1 to I9, and Q1 to Q5 on the
+  clock structure and timing), and `make lockstep` compares it with 1.1 in
+  every cycle, each captured beat included.
+
 Synthesis changed too (run r10): register arrays are mapped to flops before
 generic synthesis and every flop takes its register bit's name, which the
 comparison with the RTL pairs on.
@@ -177,9 +171,15 @@ registers is cloned, each copy driving at most 36 of them, the padding
 buffers are sized to their loads, and the nets that reach registers carry no
 non-default rule: in r07 a gate on 64 registers put up to 111 ps of slew on
 their clock pins, and the wide spacing of those nets made detailed routing
-take 2 h 9 min. Each monitor lane's 17 capture flops hang on one buffer at
-their pins, and each capture input passes the same delay cells for hold in
-shift. [doc/clock_top.png](doc/clock_top.png) shows the tree's top, and
+take 2 h 9 min. Since revision 1.2 the pin buffer and the eight root
+buffers take the smallest size that meets their slew, the standby branch
+is sized from a ladder of buffers, and the scan chains are ordered after the
+tree from its leaf nets (run r19). Each monitor lane's capture buffer at the
+pins drives the lane's data gate, which clocks the 16 data flops, and a
+BUFx4 for the valid flop, matched to the gate by arrival; every capture
+input passes the same delay cells for hold in shift, and the gate's enable
+is taken from the end of the valid input's chain (run r21a).
+[doc/clock_top.png](doc/clock_top.png) shows the tree's top, and
 [runs/r07_closure.rst](runs/r07_closure.rst) reads its latest path stage by
 stage.
 
@@ -200,6 +200,13 @@ flops across the die, and tracker 0's notice leaf), sized up twelve drivers
 and padded the four ring-open flops at the root: core_clk skew went from
 87.9 to 61.3 ps and the worst register clock slew at TT from 141.5 to
 55.1 ps (run r18, [runs/r18_clock_eco.rst](runs/r18_clock_eco.rst)).
+The stage then checks its own edits on the new extraction
+(`flow/eco_clock_check.tcl`), listing every register and SRAM clock pin over
+60 ps at TT with its prediction. Where a register pin is still over 60 ps, a
+second round gives each register pin over 57 ps a buffer of its own beside
+it and checks again: in r24 the first round's split left one flop at
+60.5 ps at the end of a long rerouted wire, and the second round's one
+buffer brought the worst pin to 53.7 ps.
 
 `flow/eco.tcl` is the second and last stage before GDS: `make final` takes its
 database (`5_4_eco.odb`). Its edits are a list (`ECO_EDITS`): drivers sized up
@@ -216,25 +223,39 @@ reproduces the routed database with 0 violations.
 
 ## Known weaknesses
 
-- The idle ratio is 17.4% against 15% in release 1.1 (run r18) and 27.9% in
-  release 1.0, after four attempts (r06 29.3%, the r06 tree with smaller
-  padding 25.6%, r07 28.0%, r17 17.3%; r18 is r17 with the clock ECO). What
-  is left runs in standby by design: the root and standby branch (0.365 mW),
-  the monitor lanes, the free-running flops and the logic on their paths.
-  Smaller root buffers and standby leaves were not tried.
-- The clock ECO judges its edits by the placement estimate. On trim table
-  3's SRAM clock pin it predicted 40.7 ps at TT and the routed wires read
-  60.3 ps; sign-off holds register pins, not SRAM clock pins, to 60 ps, and
-  the cause was not looked into (r18).
-- Hold at FF is met by 8.1 ps (sequencer beat register to update lane 3). Flat
+- The idle ratio meets its 15% target by 0.1 point (14.9%, r24). In
+  standby the standby branch takes 0.240 mW, the free-running flops
+  0.178 mW, leakage 0.171 mW, the clock top 0.134 mW, the monitor lane trees
+  0.103 mW, the header's port buffers and input register 0.094 mW and the
+  update lanes 0.092 mW (`make standby-breakdown`, run record), so a change
+  that adds standby activity can push it over.
+- The clock ECO judges its edits by the placement estimate, which misses a
+  rerouted wire's detour (r18: trim table 3's SRAM pin 60.3 ps against
+  40.7 ps predicted; r24: a split net's flop 60.5 ps). Its check after the
+  reroute and the second round catch such pins, but the second round's
+  buffers are judged by slew only; the skew is read afterwards by the clock
+  figures (66.2 ps in r24).
+- Hold at FF is met by 7.9 ps (a trim table's write data pin). Flat
   timing at a top can read hold inside a block a few picoseconds worse than
   the block alone, so a top should time the block flat once.
-- The last hold misses are mended by the ECO (r18: 76 delay cells) rather
+- The last hold misses are mended by the ECO (r24: 59 delay cells) rather
   than by the flow's repair, which works from placement and global-route
   estimates with both corners in one session; on r07's routed wires such a
   session read the FF hold 28 ps better than sign-off did.
   The ECO leaves inputs fed from ports to the port budgets (none under 8 ps
-  in r18; 47 at FF in r15, all met in sign-off).
+  in r24; 47 at FF in r15, all met in sign-off).
+- The valid flop's BUFx4 in each lane was picked by measured arrival once
+  and stands in the clock-tree hook by name; the lane report on the routed
+  database checks the match (capture skew at most 32.8 ps in r24), and the
+  flow does not measure it again.
+- The ECO's capture delay insertion (`flow/eco.tcl`) is not among its
+  default edits and has not been run since the data gate was added.
+- After DRT-1231 the ECO's reroute runs the detailed route again from the
+  guides; that retry has not been seen to finish (run r22).
+- The IR drop's feed points (`signoff/mrc_bumps.toml`) were generated from
+  release 1.1's database; the 1.2 outline is 0.2 um smaller, and each of the
+  27 VDD and 30 VSS points lies on an M9 strap of r24's abstract. `make
+  bumps` regenerates them from the final database.
 - The tree's upper levels are the builder's. A designed trunk with a hub and
   taps put the registers 30 ps later than the builder's levels and was
   dropped (r07).
@@ -312,10 +333,21 @@ SDC of each mode and a manifest), checks the models against the block
 (`make handoff-lanes`), writes the lane report (`make lane-report`), runs
 the own target scripts on the final database (four-state, two-state reset,
 gated flops, SLVT share, scan shift, clock figures, idle power and its
-breakdown, each with its bad input), and then the whole `signoff run`. It takes about three and a half hours on 8 threads and is
+breakdown, each with its bad input), and then the whole `signoff run`. It is
 not part of CI. It ends with a list of what failed, and exits 1 until the
-design is signed off and every own target is met; at releases 1.0 and 1.1 that leaves idle-power. `make bumps` regenerates the IR drop's feed points in
-`signoff/mrc_bumps.toml` from the final database.
+design is signed off and every own target is met. For release 1.2 (run r24)
+it ran on 8 threads from an empty build folder in 4 h 21 min, while the
+`--record` and `--release` runs went alongside it on the final database, and
+ended:
+
+```
+signoff: SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+signoff: every own script passed and the command signed the design off
+```
+
+At releases 1.0 and 1.1 it listed idle-power as failed. `make bumps`
+regenerates the IR drop's feed points in `signoff/mrc_bumps.toml` from the
+final database.
 
 For release 1.0, a clean clone of b01d767, updated to 90e4b65 before its routing stage (the
 stages up to the clock tree have the same inputs at both commits), ran
