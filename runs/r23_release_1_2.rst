@@ -8,8 +8,8 @@ on the lane's valid pin and opens the intake's input gate only on an
 accepted header. Run r22 routed it from an empty folder and stopped at the
 clock ECO's own check (23 buffers without a load, since removed at the tree,
 run r22b). This record covers what came after: a dry run of the later stages
-on r22's database (r22c), which found three faults before the release build,
-the first release build (r23), which found a fourth, and the release build
+on r22's database (r22c), which found two faults before the release build,
+the first release build (r23), which found a third, and the release build
 r24 from an empty folder at the release commit.
 
 r22c: the later stages on r22's database
@@ -35,7 +35,7 @@ committed one.
   57.8 ps at TT, 0 of 7,866 register pins over; idle ratio 14.9% (1.183
   against 7.956 mW). The verdict failed on two checks: crossings and record.
 
-The three faults it found:
+What failed:
 
 * **crossings** (49ef30b): synthesis kept lane 2's ``read_gray[3]`` under
   the name ``read_ptr[3]`` (the two bits are equal), and sign-off's crossing
@@ -122,8 +122,8 @@ r24 built the release commit, 8d40818, from an empty build folder with
      - about 3 min
      - 54,214 cells, setup +48.9 ps SS, hold +7.9 ps FF
 
-The clock-tree database equals r23's and r22b's in every figure above; the
-tree's scan line reads as in r22b::
+The clock-tree stage's figures equal r23's and r22b's, and its scan line
+reads as in r22b::
 
    Scan: chains in clock order, neighbours on one leaf net 7123, on one unit gate 632, across unit gates 54, 60 buffers without a load removed
    [INFO RSZ-0032] Inserted 3742 hold buffers.
@@ -275,7 +275,7 @@ the final one (with the power check's tables of both windows):
      - 3,965
      - 0.0630 / 0.3110
 
-The shift class is what the issue's plan expected of clock-ordered chains:
+The shift class is what clock-ordered chains should leave:
 43 buffers between leaf nets of one unit gate, 19 between leaf nets of one
 lane tree, 6 across unit gates, 2 to the free tree and 27 behind the
 ``scan_in`` ports, against 3,708 in 1.1. The rest sits on functional paths
