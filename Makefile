@@ -3,7 +3,7 @@
 SHELL     := /bin/bash
 PYTHON    ?= python3
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 NUM_SEQ   ?= 2
 
 export TMPDIR := /tmp

@@ -211,6 +211,7 @@ module mrc
 
   // Drift path per subchannel: lane capture, tracker, trim port, notices, update lane
   logic             upd_clk;
+  logic             upd_rise;
   logic [3:0]       notice_slot_free;
   logic [7:0]       drift;
   logic [3:0]       sub_trim_grant;
@@ -218,9 +219,10 @@ module mrc
   logic [3:0][63:0] sub_trim_rdata;
 
   mrc_clock_divider u_divider (
-    .clk     (core_clk),
-    .rst     (rst),
-    .upd_clk (upd_clk)
+    .clk      (core_clk),
+    .rst      (rst),
+    .upd_clk  (upd_clk),
+    .upd_rise (upd_rise)
   );
 
   for (genvar sub = 0; sub < 4; sub++) begin : g_sub
@@ -343,6 +345,7 @@ module mrc
     mrc_update_lane u_update (
       .clk         (core_clk),
       .upd_clk     (upd_clk),
+      .upd_rise    (upd_rise),
       .rst         (rst),
       .core_rst_n  (core_rst_n),
       .scan_en     (scan_en),

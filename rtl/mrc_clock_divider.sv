@@ -2,7 +2,8 @@
 module mrc_clock_divider (
   input  logic clk,
   input  logic rst,
-  output logic upd_clk
+  output logic upd_clk,
+  output logic upd_rise
 );
 
   logic rst_last;
@@ -21,6 +22,15 @@ module mrc_clock_divider (
       divide <= 1'b0;
     else
       divide <= ~divide;
+
+  // High in each cycle that ends with a rising edge of upd_clk: the complement of
+  // divide, kept in a register of its own so that the clock net carries no data
+  // load. It tells the update lanes at which core edges to load a beat.
+  always_ff @(posedge clk)
+    if (rst_last && !rst)
+      upd_rise <= 1'b1;
+    else
+      upd_rise <= divide;
 
   mrc_clock_buffer u_buffer (
     .clk_in  (divide),

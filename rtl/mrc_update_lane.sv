@@ -1,9 +1,11 @@
 // Update lane of one subchannel: a beat register on the core clock and output
 // registers at the pins on the falling edge of upd_clk, with the forwarded clock.
-// Each beat is held two core cycles, so exactly one falling edge samples it.
+// Each beat is held two core cycles, from a rising edge of upd_clk, so exactly one
+// falling edge samples it, one core cycle after it was loaded.
 module mrc_update_lane (
   input  logic        clk,
   input  logic        upd_clk,
+  input  logic        upd_rise,
   input  logic        rst,
   input  logic        core_rst_n,
   input  logic        scan_en,
@@ -15,42 +17,33 @@ module mrc_update_lane (
 );
 
   // Unit clock gate
-  logic lane_enable;
+  // Open from the first cycle of a stream, on the incoming valid, and while a beat
+  // is held.
   logic gated_clk;
   logic lane_valid;
 
-  always_ff @(posedge clk)
-    lane_enable <= rst || beat_valid || lane_valid;
-
   mrc_clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (lane_enable | rst),
+    .enable      (rst | beat_valid | lane_valid),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
   // Beat register
-  // The gate opens one cycle into a stream, so the register loads in the second
-  // cycle of each incoming beat and skips the next cycle, keeping the two-cycle hold.
+  // It loads only at the core edges at which upd_clk rises, so each beat is held
+  // across the next falling edge, which the output registers take, and no register
+  // on upd_clk samples it at an edge at which it changes. Each incoming beat lasts
+  // two cycles, so exactly one of its two edges is a load edge.
   logic [15:0] lane_data;
-  logic        lane_skip;
-  logic        lane_load;
-
-  assign lane_load = lane_enable && !lane_skip;
 
   always_ff @(posedge gated_clk)
-    if (rst) begin
+    if (rst)
       lane_valid <= 1'b0;
-      lane_skip  <= 1'b0;
-    end else if (lane_load) begin
+    else if (upd_rise)
       lane_valid <= beat_valid;
-      lane_skip  <= beat_valid;
-    end else begin
-      lane_skip <= 1'b0;
-    end
 
   always_ff @(posedge gated_clk)
-    if (lane_load && beat_valid)
+    if (upd_rise && beat_valid)
       lane_data <= beat_data;
 
   // Update domain reset

@@ -13,8 +13,10 @@ ir_drop_pct = 3
 [routing]
 top_layer = "M7"
 
-# Estimated macro power, used for the static drop
+# Estimated macro power, used for the static drop. Power, the idle ratio and the
+# static drop are judged at the requirements' SS corner (0.63 V, 100 C).
 [power]
+corner = "SS"
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram7_128x64 = 1.0
 
