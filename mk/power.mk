@@ -1,15 +1,17 @@
 # Idle power of the final database
-.PHONY: idle-power idle-power-fails power-breakdown power-breakdown-fails
+.PHONY: idle-power idle-power-fails idle-power-fails-run idle-power-fails-corner power-breakdown power-breakdown-fails
 
-# Idle to full-load standard-cell power at the typical corner, from sign-off's power
-# check over the bench's idle and workload windows (signoff/mrc_power.toml)
+# Idle to full-load standard-cell power at SS, from sign-off's power check over the
+# bench's idle and workload windows (signoff/mrc_power.toml)
 POWER_RESULTS ?= $(RESULTS)
 POWER_BUILD   ?= $(BUILD)/power
 idle-power: final
 	scripts/idle_power.sh --results $(POWER_RESULTS) --build $(POWER_BUILD) -j $(NUM_CORES)
 
+idle-power-fails: idle-power-fails-run idle-power-fails-corner
+
 # The judge must reject an idle figure that comes from another run
-idle-power-fails:
+idle-power-fails-run:
 	@mkdir -p $(BUILD)/checks
 	@scripts/idle_power.sh --reports tests/cases/idle_power_wrong_run > $(BUILD)/checks/idle_power_wrong_run.log 2>&1; \
 	status=$$?; cat $(BUILD)/checks/idle_power_wrong_run.log; \
@@ -17,6 +19,18 @@ idle-power-fails:
 		&& grep -q 'the power comes from the run test=workload, not test=idle' $(BUILD)/checks/idle_power_wrong_run.log; then \
 		echo "idle-power-fails: the report of the wrong run was rejected"; \
 	else echo "idle-power-fails: expected exit 2 with the workload report as idle, got $$status"; exit 1; fi
+
+# ... and a pair of reports taken at TT. The pair is the wrong-run case with the
+# idle report's run name put right, so that only the corner is wrong.
+idle-power-fails-corner:
+	@rm -rf $(BUILD)/checks/idle_power_typical && mkdir -p $(BUILD)/checks && cp -r tests/cases/idle_power_wrong_run $(BUILD)/checks/idle_power_typical
+	@sed -i 's/on the run test=workload/on the run test=idle/' $(BUILD)/checks/idle_power_typical/idle/report.json
+	@scripts/idle_power.sh --reports $(BUILD)/checks/idle_power_typical > $(BUILD)/checks/idle_power_typical.log 2>&1; \
+	status=$$?; cat $(BUILD)/checks/idle_power_typical.log; \
+	if [ $$status -eq 2 ] && grep -q '^FAIL idle_power_ratio' $(BUILD)/checks/idle_power_typical.log \
+		&& grep -q 'the power is at TT, not at the required corner SS' $(BUILD)/checks/idle_power_typical.log; then \
+		echo "idle-power-fails: the reports taken at TT were rejected"; \
+	else echo "idle-power-fails: expected exit 2 with the power at TT, got $$status"; exit 1; fi
 
 # Standard-cell power by group, of the last idle-power measurement
 power-breakdown:

@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 LIMIT_PCT = 15.0
+REQUIRED_CORNER = "SS"
 CELL_GROUPS = ("clock_power_mw", "sequential_power_mw", "combinational_power_mw", "pad_power_mw")
 
 
@@ -35,6 +36,8 @@ def read_check(folder, run):
     if match.group(1) != f"test={run}":
         raise CannotRun(f"{path}: the power comes from the run {match.group(1)}, not test={run}")
     corner = match.group(3)
+    if corner != REQUIRED_CORNER:
+        raise CannotRun(f"{path}: the power is at {corner}, not at the required corner {REQUIRED_CORNER} (0.63 V, 100 C)")
 
     window = None
     for note in check.get("notes", []):
@@ -65,8 +68,6 @@ def main():
     try:
         idle, idle_values, idle_window, idle_corner = read_check(args.idle, "idle")
         full, full_values, full_window, full_corner = read_check(args.full, "workload")
-        if idle_corner != full_corner:
-            raise CannotRun(f"the idle power is at {idle_corner} and the full load at {full_corner}")
         if full <= 0.0:
             raise CannotRun(f"{args.full}: no standard-cell power under full load")
     except CannotRun as error:
