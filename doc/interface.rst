@@ -257,7 +257,8 @@ accepted like headers and are applied in order with the headers around them.
 A new threshold applies to every sample folded after the packet. A new hold
 limit applies from the next defer check, and a hold that has already begun
 is not affected. A new interval applies to the running interval counters at
-once.
+once, and a rank that a sequencer has already taken is retrained or deferred
+at its next refresh as before.
 
 Notices
 -------
@@ -290,9 +291,9 @@ no forwarded header has.
    * - 15:0
      - zero
 
-Both counters are read and cleared when the notice is loaded into the port,
-so a beat is counted in exactly one notice. A beat discarded after the last
-notice is counted in the next one.
+Both counters are read and cleared at the edge at which the notice enters
+the port's notice slot, so a beat is counted in exactly one notice. A beat
+discarded after the last notice is counted in the next one.
 
 Monitor beats
 -------------
@@ -313,12 +314,12 @@ Monitor beats
 
 A beat is taken on each rising edge of ``mon_clkK`` at which ``mon_validK``
 is high. The PHY sends at most one beat in any two consecutive cycles of
-``mon_clkK``. A beat with a data bit above 39 is ignored. A beat is
-discarded, and counted in the discard counter of the lane, when its rank is
-between a passed defer check and the end of its commit. A beat that finds
-the FIFO full is dropped and counted in the drop counter. Beats are
-discarded without counting while the lane or the core is in reset and
-during the trim table's initialization.
+``mon_clkK``. A beat with a data bit above 39 is ignored and never counted
+as discarded. A beat is discarded, and counted in the discard counter of the
+lane, when its rank is between a passed defer check and the end of its
+commit. A beat that finds the FIFO full is dropped and counted in the drop
+counter. Beats are discarded without counting while the lane or the core is
+in reset and during the trim table's initialization.
 
 Trim words and filters
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -393,17 +394,23 @@ Retraining
 ----------
 
 A rank is due for a retrain when its drift flag is set, or when the retrain
-interval is not zero and that many units of 1024 cycles have passed since
-reset or since its last commit. The retrain of a due rank starts at the
-first rising edge of its ``ref_active`` bit after its prefetch, which takes
-at most 120 core cycles after a sequencer is assigned.
+interval ``I`` is not zero and its interval counter, which counts the
+1024-cycle units of one free-running time base, exceeds ``I``. This happens
+``I * 1024`` cycles after reset, and between ``I * 1024`` and
+``(I + 1) * 1024`` cycles after the rank's last commit. The retrain of a due
+rank starts at the first rising edge of its ``ref_active`` bit after its
+prefetch, which takes at most 120 core cycles after a sequencer is assigned.
+E is the core_clk edge at which the rank's ``ref_active`` is first sampled
+high.
 
-At that edge the defer check decides. With ``N`` entries in the rank's ring
-and ``A(c)`` the age bound of class ``c`` (0 if the class has no entry), the
+The defer check then decides. With ``N`` entries in the rank's ring and
+``A(c)`` the age bound of class ``c`` (0 if the class has no entry), the
 retrain goes ahead only if for every class
 
-* the class is not saturated, that is no entry of it has stayed in the ring
-  while the epoch counter went round all eight epochs (512 cycles),
+* the class is not saturated, that is no entry of it is still in the ring
+  when the epoch counter comes back to the entry's epoch, 449 to 512 cycles
+  after the entry was counted (MRC block specification, Class ages), so at an
+  edge from ``t + 451`` to ``t + 514`` for an entry accepted at edge ``t``,
 * ``L(c) >= 700``, and
 * ``A(c) + 166 + 4*N + 8 <= L(c)``,
 
@@ -414,24 +421,29 @@ true age by at most 70 cycles.
 
 When the retrain goes ahead:
 
-* The rank's release port offers no header of that rank for 164 cycles, from
-  the cycle after ``ref_active`` rose and was seen, plus two cycles of check.
-  Only after a controller stall longer than the ready rule allows can the
-  port still offer up to two headers of the rank in that time, those that had
-  left the ring for the port's pin and skid registers before the hold began.
-* The 80 update beats leave the pins within 172 core cycles after the
-  registered rise of ``ref_active``, inside the 236-cycle refresh.
+* The rank's ring is held from edge E + 3 to edge E + 167. Headers of the
+  rank that left the ring before that, at most two in the port's pin and skid
+  registers, are offered until taken, which under the ready rule is by edge
+  E + 6. So the port offers no header of the rank from edge E + 6 to edge
+  E + 168, unless a longer stall keeps one of them on the pins.
+* The 80 update beats leave the pins within 172 core cycles after edge E,
+  inside the 236-cycle refresh.
 * After the hold, a done notice is sent on the port.
 * Beats of that rank are discarded from the check until the commit ends.
 
-A request of class ``c`` is released within ``L(c)`` cycles of its
-acceptance whenever the controllers meet the ready rule below and no
-deferral or reset intervenes. The number of ranks held at one time is at
-most ``NUM_SEQ``, and two ranks of one subchannel are never held at once.
+A request of class ``c`` is offered on its release port no later than edge
+``t + L(c)``, where ``t`` is the edge that accepts it, whenever the
+controllers meet the ready rule below and no deferral or reset intervenes.
+The number of ranks held at one time is at most ``NUM_SEQ``, and two ranks
+of one subchannel are never held at once.
 
-If all ranks are due, each is served in turn, and the two ranks of a
-subchannel alternate. A rank that defers does not
-delay the others: the next assignment goes to the next due rank after it.
+If all ranks are due, they are assigned to free sequencers in rotation,
+starting after the rank last assigned or deferred, and the two ranks of a
+subchannel alternate. After a core reset the rotation starts after rank 0,
+and the first time both ranks of a subchannel are due, the even one goes
+first. When ranks defer at the same edge, the rotation continues after one
+of them, and which one is free. With more than one sequencer, the holds
+follow the order of the ranks' refreshes, not the order of assignment.
 
 Order and outcome where requests meet
 -------------------------------------
@@ -451,7 +463,11 @@ Order and outcome where requests meet
        alternates between them
    * - one release port
      - a notice and headers
-     - order free; a notice waits at most 16 cycles while headers flow
+     - Order free. A notice enters the port's notice slot at edge E + 5
+       (deferral) or E + 169 (done notice), or later if the slot is still
+       occupied. It waits there at most 16 cycles while headers flow, so under
+       the ready rule a notice that entered at E + 5 or E + 169 is on the pins
+       by edge E + 24 or E + 188.
    * - one release port
      - ``relK_ready`` low
      - the offered header stays on the pins unchanged until taken; every
@@ -490,9 +506,10 @@ it.
 Host rule
 ~~~~~~~~~
 
-``hdr_data`` and ``hdr_valid`` may change in any cycle. A header offered
-while ``hdr_ready`` is low is not taken. ``hdr_ready`` does not depend on
-``hdr_valid`` in the same cycle.
+``hdr_data`` and ``hdr_valid`` may change in any cycle. A header is accepted
+at a core_clk edge at which ``hdr_valid`` and ``hdr_ready`` are both sampled
+high, and one offered while ``hdr_ready`` is low is not taken. ``hdr_ready``
+does not depend on ``hdr_valid`` in the same cycle.
 
 Latency and throughput
 ----------------------
@@ -501,10 +518,13 @@ Latency and throughput
   accepted indefinitely, whatever the spread over ranks, as long as each
   release port receives at most one header per cycle on average.
 * An unheld request (its rank not held, its ring empty, its port ready) is
-  offered on its release port at the fifth rising edge after acceptance, and
-  never later than the seventh.
-* ``hdr_ready`` is low while any ring holds 120 or more entries or a core
-  reset is in effect.
+  offered on its release port from edge ``t + 4`` and never later than edge
+  ``t + 6``, where ``t`` is the edge that accepts it.
+* A ring's occupancy counts each header of its rank from the third edge after
+  the one that accepts it until the edge at which the port takes it from the
+  ring. ``hdr_ready`` is low from
+  the second edge after any ring's occupancy reaches 120 until the second
+  edge after every ring holds fewer, and while a core reset is in effect.
 
 Resets at the ports
 -------------------
@@ -530,7 +550,9 @@ Resets at the ports
      - 8 mon_clkK cycles, with mon_clkK and core_clk running
      - beats of lane K are discarded; the rest of the block works on
      - beats of lane K are taken from the fifth mon_clkK edge; trim table,
-       drift flags, retrains and every other port are unaffected
+       drift flags, retrains and every other port are unaffected. The lane's
+       drop and discard counts are kept, but a drop that has not reached the
+       core side when the reset takes effect may be lost.
 
 ``upd_validK`` stays low after a core reset until a retrain sends beats.
 ``upd_clkK`` runs through every reset.

@@ -95,8 +95,8 @@ Request path
 A header is accepted in a cycle in which ``hdr_valid`` and ``hdr_ready`` are
 both high. The intake registers it at the north pins, decodes it in the next
 cycle and then copies it into the distribution register of its subchannel,
-which is placed next to that subchannel's ring pair. The table counts core
-clock edges after the edge that accepted the header.
+which is placed next to that subchannel's ring pair. Edges are numbered from
+the edge that accepts the header, edge 1.
 
 .. list-table::
    :header-rows: 1
@@ -124,10 +124,10 @@ clock edges after the edge that accepted the header.
      - output stage, then pin register
 
 An unheld request is one whose rank is not held, whose ring holds no earlier
-entry and whose release port is ready. It reaches the pins five edges after
-acceptance. The limit is seven. The two spare edges cover the two choices
-that it can lose at the port, one to the other ring and one to a notice that
-has waited 16 cycles.
+entry and whose release port is ready. It is on the pins from edge 5, and
+never later than edge 7. The two spare edges cover the two choices that it
+can lose at the port, one to the other ring and one to a notice that has
+waited 16 cycles.
 
 Each ring is a FIFO. A header goes through the bypass only when the SRAM is
 empty and the output stage has room, so headers of one rank always leave in
@@ -140,9 +140,11 @@ edge. A read is issued at the earliest in the cycle after the write.
 behind the pin. It is high only while every ring has room for the headers
 that may still be in flight, because the destination of a header is not
 known until decode. A ring counts as full for this purpose when it holds 120
-or more of its 130 places (128 SRAM words and the two output stage entries),
-which leaves room for the eight headers that can be accepted before a lower
-ready takes effect.
+or more of its 130 places (128 SRAM words and the two output stage entries).
+The full flag is registered, and ``hdr_ready`` falls at the second edge after
+the occupancy reaches 120, so at most five more headers of the rank arrive,
+the three accepted but not yet counted and two more accepted until
+``hdr_ready`` falls.
 
 Configuration packets (reserved opcode ``0xF``) never enter a ring. The
 intake writes the addressed register at edge 2, in order with the headers
@@ -170,11 +172,11 @@ acceptance is at most ``64*d + p + 6`` cycles. The constant covers the four
 edges from acceptance to the ring and the register that holds the bound. The
 bound is pessimistic by at most one epoch.
 
-When the epoch counter moves into an epoch whose counter for a class is not
-zero, those entries are at least 512 cycles old. Their number is moved to an
-overflow counter of the class, and departures of the class take from the
-overflow counter first. While the overflow counter is not zero the class is
-saturated, and a saturated class fails every defer check.
+When the epoch counter comes back to an epoch whose counter for a class is
+not zero, those entries were counted 449 to 512 cycles earlier. Their number
+is moved to an overflow counter of the class, and departures of the class
+take from the overflow counter first. While the overflow counter is not zero
+the class is saturated, and a saturated class fails every defer check.
 
 Release port
 ~~~~~~~~~~~~
@@ -326,17 +328,17 @@ idle. The rank's drift flag stays set, and the next assignment starts after
 that rank in the rotation, so one rank cannot keep a sequencer while other
 ranks wait.
 
-If the check passes, the rank's ring is held from that cycle, and its beats
-are discarded and counted from that cycle until the commit has written its
-last word. These beats were measured against codes that the retrain
+If the check passes, the rank's ring is held for 164 cycles, from edge E + 3
+to edge E + 167, where E is the edge defined under Defer check. The rank's
+beats are discarded and counted from the check until the commit has written
+its last word. These beats were measured against codes that the retrain
 replaces, so folding them would correct the same drift twice. The sequencer
-streams the 80 codes, two core cycles per beat, and releases the hold 164
-cycles after it started, when the last beat has left the pins. The last beat
-leaves the pins about 166 cycles after the refresh started, well inside the
-236 cycles of a 295 ns refresh. The sequencer then sends a done notice and
-writes the 40 words back with the new codes and cleared accumulators and
-counts. After the last write the scheduler clears the rank's drift flag and
-restarts its interval counter.
+streams the 80 codes, two core cycles per beat, and releases the hold when
+the last beat has left the pins. The last beat leaves the pins about 166
+cycles after the refresh started, well inside the 236 cycles of a 295 ns
+refresh. The sequencer then sends a done notice and writes the 40 words back
+with the new codes and cleared accumulators and counts. After the last write
+the scheduler clears the rank's drift flag and restarts its interval counter.
 
 Prefetch timing
 ~~~~~~~~~~~~~~~
@@ -344,11 +346,11 @@ Prefetch timing
 The new codes depend on which beats were folded before each word was read, so
 the prefetch reads at fixed edges. We count core_clk rising edges.
 
-* A beat is written to its trim word 9 or 10 edges after the mon_clk edge that
-  captures it at the pins, as long as its lane keeps to one beat in two
-  mon_clk cycles. Which of the two depends on the phase of ``mon_clkK``
-  against core_clk, so it is the same for every beat of a lane. The beat's
-  read of the word takes the port two edges before its write.
+* A beat is written to its trim word B or B + 1 edges after the mon_clk edge
+  that captures it at the pins, as long as its lane keeps to one beat in two
+  mon_clk cycles. The base latency B is 9 or 10. It depends on the phase of
+  ``mon_clkK`` against core_clk, so it is the same for every beat of a lane.
+  The beat's read of the word takes the port two edges before its write.
 * The drift flag is set at the edge after the write of the fold that crosses
   the threshold. If a sequencer is free, no other rank waits for one and no
   retrain runs on the subchannel, the scheduler assigns the rank at the next
@@ -356,23 +358,41 @@ the prefetch reads at fixed edges. We count core_clk rising edges.
   must open first. The gate is open while any other rank's flag or interval
   is set, and a rank keeps its flag until its commit ends.
 * The sequencer's first read takes the first edge that the port leaves free,
-  from 6 edges after the flag's write when the scheduler's gate was open, or
-  7 when it was closed. The reads then follow in bit order, one at every edge
-  that no beat's read or write takes.
+  from F edges after the flag's write, where F is 6 when the scheduler's gate
+  was open and 7 when it was closed. The reads then follow in bit order, one
+  at every edge that no beat's read or write takes.
+* A beat takes the extra edge when it finds the tracker idle, because the
+  tracker takes a beat from the FIFO only while its unit clock gate is open,
+  and that gate opens on a flop loaded from the previous cycle's activity. A
+  beat takes B edges if, in the cycle that ends B - 5 edges after the mon_clk
+  edge that captures it, the lane's previous folded beat was not yet written
+  when the cycle began, or a sequencer was requesting the lane's trim port or
+  waiting for its read data. For a prefetch these are the cycles from the one
+  that starts F - 2 edges after the flag's write to the one that ends one
+  edge after the last read. Otherwise the beat takes B + 1. Beats that are
+  ignored or discarded are not folded and leave the tracker idle.
 * A read returns the word with every beat whose write came at an earlier
   edge. A read never shares an edge with a write, so no beat is half seen.
 
-For example, take a lane with a latency of 9 and a flag set by the beat
-captured at edge 236. Its write is at edge 245, and with the scheduler's gate
-closed the first read is at 252, so bits 0 to 4 are read at edges 252 to 256.
-A beat captured at 250 takes the port at edges 257 and 259, so bit 5 is read
-at 258 and does not see that beat, and bit 6 is read at 260 and sees it.
+With no sequencer on the port, a beat that follows a folded beat by 4 edges
+takes B, one that follows by 6 edges takes B only if that beat took B + 1,
+and one that follows by 8 or more edges takes B + 1. So on a lane with B = 9,
+four beats captured at edges 183, 187, 191 and 195 after an idle spell are
+written at 193, 196, 200 and 204.
 
-A testbench knows the capture edges but not the lane's latency or the state
-of the scheduler's gate, so it allows four schedules (latency 9 or 10, first
-read 6 or 7 edges after the flag's write), one of which must give every one
-of the 80 codes. When no sequencer is free, or another rank waits for one,
-the assignment waits, and only the bounds of the retrain sequence table apply.
+For example, take a lane with B = 9 and a flag set by a beat captured at
+edge 236, four edges after a folded beat, so its write is at edge 245. With
+the scheduler's gate closed the first read is at 252, so bits 0 to 4 are read
+at edges 252 to 256. A beat captured at 250 finds the sequencer requesting
+the port and takes it at edges 257 and 259, so bit 5 is read at 258 and does
+not see that beat, and bit 6 is read at 260 and sees it.
+
+A testbench knows the capture edges but not B or the state of the
+scheduler's gate, so it allows four schedules (B of 9 or 10, F of 6 or 7). In
+each it takes the latency of every beat from the rules above, and one of the
+four must give every one of the 80 codes. When no sequencer is free, or
+another rank waits for one, the assignment waits, and only the bounds of the
+retrain sequence table apply.
 
 Defer check
 ~~~~~~~~~~~
