@@ -333,9 +333,9 @@ to edge E + 167, where E is the edge defined under Defer check. The rank's
 beats are discarded and counted from the check until the commit has written
 its last word. These beats were measured against codes that the retrain
 replaces, so folding them would correct the same drift twice. The sequencer
-streams the 80 codes, two core cycles per beat, and releases the hold when
-the last beat has left the pins. The last beat leaves the pins about 166
-cycles after the refresh started, well inside the 236 cycles of a 295 ns
+streams the 80 codes, two core cycles per beat. The last beat leaves the pins
+at edge E + 166 or E + 167, by the divider's phase (Update lanes), and the
+hold is released at edge E + 167, well inside the 236 cycles of a 295 ns
 refresh. The sequencer then sends a done notice and writes the 40 words back
 with the new codes and cleared accumulators and counts. After the last write
 the scheduler clears the rank's drift flag and restarts its interval counter.
@@ -472,14 +472,40 @@ Update lanes
 ~~~~~~~~~~~~
 
 ``upd_clk`` is core_clk divided by two. Each update lane has a beat register
-on the core clock, which the sequencer loads every second core cycle, and
-output registers at the east pins that are clocked on the falling edge of
-``upd_clk``. The beat register holds each beat for two core cycles, and
-exactly one falling edge of ``upd_clk`` falls in those two cycles, so each
-beat is sent once whatever the phase of the divider. The forwarded clock
-``upd_clkK`` is ``upd_clk`` buffered to the pin. Data at the pins change
-about half a period (1.25 ns) after each rising edge of ``upd_clkK``, which
-leaves about 350 ps on each side of the 900 ps window.
+on the core clock and output registers at the east pins that are clocked on
+the falling edge of ``upd_clk``. The sequencer offers each beat for two core
+cycles. The beat register loads only at the core edges at which ``upd_clk``
+rises, which the divider flags a cycle ahead with the register ``upd_rise``,
+so each beat is held across exactly one falling edge, one core cycle after
+its load. No register on ``upd_clk`` samples the beat register at an edge at
+which it changes, so RTL and gate-level simulation agree in both phases of
+the divider. The forwarded clock ``upd_clkK`` is ``upd_clk`` buffered to the
+pin. Data at the pins change about half a period (1.25 ns) after each rising
+edge of ``upd_clkK``, which leaves about 350 ps on each side of the 900 ps
+window.
+
+The stream's timing depends on the divider's phase at edge E (see Defer
+check). Edges are counted from E, and a beat leaves the pins at the edge at
+which the next value appears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``upd_clk`` at edge E
+     - First beat on the pins
+     - Last beat on the pins
+     - Last beat leaves
+     - Ring's hold released
+   * - falling
+     - E + 6
+     - E + 164
+     - E + 166
+     - E + 167
+   * - rising
+     - E + 7
+     - E + 165
+     - E + 167
+     - E + 167
 
 Clocks
 ------
