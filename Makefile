@@ -294,7 +294,8 @@ vt-share-fails:
 	@$(PYTHON) scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "vt-share-fails: rejected"; else echo "vt-share-fails: expected exit 1, got $$status"; exit 1; fi
 
-targets: four-state four-state-fails two-state-reset two-state-reset-fails gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails
+targets: four-state four-state-fails two-state-reset two-state-reset-fails gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails \
+	gate-lane gate-lane-fails
 
 # Continuous integration: the function checks run beside the flow through placement
 ci:
@@ -307,8 +308,8 @@ ci:
 	if [ $$flow_status -ne 0 ] || [ $$function_status -ne 0 ]; then \
 		echo "CI: 0 passed, 1 failed"; exit 1; fi; \
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/ci_function.log || { echo "CI: 0 passed, 1 failed"; exit 1; }; \
-	echo "CI: function, model, flow through placement, early sign-off and the ten target checks passed"; \
-	echo "CI: 16 passed, 0 failed"
+	echo "CI: function, model, flow through placement, early sign-off and the twelve target checks passed"; \
+	echo "CI: 18 passed, 0 failed"
 
 # Scan shift through every chain of the stitched database
 SCAN_ODB ?= $(RESULTS)/3_place.odb
@@ -350,11 +351,11 @@ signoff: final
 	@mkdir -p $(BUILD)/checks
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	for target in handoff-phy handoff-check handoff-check-fails handoff-lanes handoff-lanes-fails lane-report; do \
+	for target in handoff-phy handoff-check handoff-check-fails handoff-shift handoff-shift-fails handoff-lanes handoff-lanes-fails lane-report; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for target in four-state four-state-fails two-state-reset two-state-reset-fails gated-flops gated-flops-fails vt-share vt-share-fails \
-			scan-shift scan-shift-fails clock-figures clock-figures-fails idle-power idle-power-fails \
+			scan-shift scan-shift-fails gate-lane gate-lane-fails clock-figures clock-figures-fails idle-power idle-power-fails \
 			power-breakdown power-breakdown-fails gds-time-fails; do \
 		$(MAKE) --no-print-directory $$target SCAN_ODB=$(RESULTS)/6_final.odb NETLIST=$(BUILD)/handoff/mrc.v \
 			|| failed="$$failed $$target"; \

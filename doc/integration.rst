@@ -210,10 +210,20 @@ run and the commit. ``HANDOFF_ODB``, ``HANDOFF_GDS`` and
    * - ``mrc_func_*.lib``, ``mrc_shift_*.lib``
      - timing models, one for each mode at SS, TT and FF. Load one corner in
        a session.
-   * - ``func.sdc``, ``shift.sdc``, ``scan_ports.sdc``
-     - the block's own constraints, for timing it flat with ``mrc.v`` and
-       the SPEF. They read the sign-off command's ``sdc.tcl`` for the mean
-       clock arrival.
+   * - ``func.sdc``, ``shift_flat.sdc``, ``scan_ports.sdc``
+     - the block's constraints for timing it flat with ``mrc.v`` and the
+       SPEF, ``shift_flat.sdc`` in shift. They read the sign-off command's
+       ``sdc.tcl`` for the mean clock arrival and each other by the path
+       ``constraints/NAME``, so a top session keeps them in a folder
+       ``constraints`` below its working folder. Set ``::clock_tree_built``
+       to 1 before reading them, or the clocks stay ideal.
+   * - ``shift.sdc``
+     - the shift constraints as sign-off reads them, with ``scan_en`` held
+       at 1. The kit's clock gates carry ``when : "(ENA) + (!ENA * SE)"``
+       on their clock arc, and with SE held OpenSTA passes no clock
+       through them, so with the kit's Liberty this file leaves every gated
+       chain flop untimed (315 of 7,912 chain inputs timed in run r11).
+       ``shift_flat.sdc`` reads it and frees ``scan_en``.
 
 Each model is written by OpenSTA's ``write_timing_model`` in an OpenROAD
 session of its own and without the ports' driving cell, which the writer

@@ -29,7 +29,8 @@ define handoff_step
 
 endef
 
-.PHONY: handoff-named handoff handoff-check handoff-check-fails handoff-phy handoff-lanes handoff-lanes-fails lane-report
+.PHONY: handoff-named handoff handoff-check handoff-check-fails handoff-shift handoff-shift-fails handoff-phy handoff-lanes \
+	handoff-lanes-fails lane-report
 handoff: views
 	@for input in $(HANDOFF_ODB) $(HANDOFF_GDS); do \
 		test -f $$input || { echo "handoff: $$input is missing"; exit 1; }; done
@@ -37,7 +38,7 @@ handoff: views
 	mkdir -p $(HANDOFF)/logs
 	echo "$(HANDOFF_LABEL)" > $(HANDOFF)/run_name
 	cp $(HANDOFF_GDS) $(HANDOFF)/mrc.gds
-	cp constraints/func.sdc constraints/shift.sdc constraints/scan_ports.sdc $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/shift_flat.sdc constraints/scan_ports.sdc $(HANDOFF)/
 	$(call handoff_step,abstract_netlist,$(HANDOFF_RUN) flow/handoff.tcl)
 	$(call handoff_step,spef,$(HANDOFF_RUN) flow/handoff_spef.tcl)
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_step,model_$(mode)_$(corner),\
@@ -87,6 +88,45 @@ handoff-check-fails:
 	if [ $$status -eq 1 ] && grep -q '^FAIL upd_valid2: missing from the model' $(HANDOFF_CHECK)/bad_model.log; then \
 		echo "handoff-check-fails: the model without upd_valid2 was rejected"; \
 	else cat $(HANDOFF_CHECK)/bad_model.log; echo "handoff-check-fails: expected exit 1 naming upd_valid2, got $$status"; exit 1; fi
+
+# Chain inputs timed in shift from the hand-off's flat shift constraints with the
+# kit's Liberty: every scan input of the stitch report needs a setup check at SS and
+# a hold check at FF, one corner a session
+HANDOFF_SHIFT          ?= $(BUILD)/handoff_shift
+HANDOFF_SHIFT_ODB      ?= $(HANDOFF_ODB)
+HANDOFF_SHIFT_SDC      ?= constraints/shift_flat.sdc
+# Empty for the placement estimate, on a database without routes
+HANDOFF_SHIFT_SPEF_DIR ?= $(HANDOFF)
+# The tree stage orders the chains again (flow/scan_order.tcl)
+HANDOFF_SHIFT_CHAINS   ?= $(WORK)/reports/asap7/mrc/base/$(if $(filter 3_%,$(notdir $(HANDOFF_SHIFT_ODB))),,4_cts_)scan_chains.txt
+
+# $(1) run name, $(2) constraints
+handoff_shift_run = mkdir -p $(HANDOFF_SHIFT) && \
+	for input in $(HANDOFF_SHIFT_ODB) $(2) $(HANDOFF_SHIFT_CHAINS); do \
+		test -f $$input || { echo "handoff-shift: $$input is missing"; exit 1; }; done && \
+	for check in setup hold; do \
+		if [ $$check = setup ]; then corner=slow; libs="$(SLOW_LIBS)"; else corner=fast; libs="$(FAST_LIBS)"; fi; \
+		ODB=$(HANDOFF_SHIFT_ODB) SDC=$(2) CHECK=$$check LIB_FILES="$$libs" OUT=$(HANDOFF_SHIFT)/$(1)_$$check.txt \
+			SPEF="$(if $(HANDOFF_SHIFT_SPEF_DIR),$(HANDOFF_SHIFT_SPEF_DIR)/mrc_$$corner.spef)" FLOW_HOME=$(FLOW_HOME) \
+			openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_shift_inputs.tcl \
+			> $(HANDOFF_SHIFT)/$(1)_$$check.log 2>&1 && grep '^handoff_shift' $(HANDOFF_SHIFT)/$(1)_$$check.log || \
+			{ tail -5 $(HANDOFF_SHIFT)/$(1)_$$check.log; echo "handoff-shift: the $$check session failed"; exit 1; }; \
+	done && \
+	$(PYTHON) scripts/handoff_shift.py --report $(HANDOFF_SHIFT_CHAINS) \
+		--setup $(HANDOFF_SHIFT)/$(1)_setup.txt --hold $(HANDOFF_SHIFT)/$(1)_hold.txt
+
+handoff-shift:
+	@$(call handoff_shift_run,flat,$(HANDOFF_SHIFT_SDC))
+
+# The check must fail on the sign-off shift constraints, whose scan_en held at 1
+# leaves every gated chain flop without a clock
+handoff-shift-fails:
+	@mkdir -p $(HANDOFF_SHIFT)
+	@( $(call handoff_shift_run,held,constraints/shift.sdc) ) > $(HANDOFF_SHIFT)/held.log 2>&1; status=$$?; \
+	cat $(HANDOFF_SHIFT)/held.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL handoff_shift: [1-9][0-9]* of [0-9]* chain inputs' $(HANDOFF_SHIFT)/held.log; then \
+		echo "handoff-shift-fails: the chain inputs left untimed with scan_en held at 1 were caught"; \
+	else echo "handoff-shift-fails: expected exit 1 with fewer chain inputs timed than stitched, got $$status"; exit 1; fi
 
 # The run name that make handoff kept with the views
 handoff-named:

@@ -38,8 +38,9 @@ def expected_files():
     for mode in MODES:
         for corner in CORNERS:
             files.append((f"mrc_{mode}_{corner}.lib", "timing model, Liberty", "odb", f"{mode} {corner}"))
-    for mode in MODES:
-        files.append((f"{mode}.sdc", "constraints, SDC; the block's own, also for its integration", "", mode))
+    files.append(("func.sdc", "constraints, SDC; the block's own, also for its integration", "", "func"))
+    files.append(("shift.sdc", "constraints, SDC; the block's own, as sign-off reads it", "", "shift"))
+    files.append(("shift_flat.sdc", "constraints, SDC; shift.sdc with scan_en free, for the integration", "", "shift"))
     files.append(("scan_ports.sdc", "constraints, SDC; scan ports, read by both modes", "", ""))
     return files
 
