@@ -222,8 +222,10 @@ run and the commit. ``HANDOFF_ODB``, ``HANDOFF_GDS`` and
        at 1. The kit's clock gates carry ``when : "(ENA) + (!ENA * SE)"``
        on their clock arc, and with SE held OpenSTA passes no clock
        through them, so with the kit's Liberty this file leaves every gated
-       chain flop untimed (315 of 7,912 chain inputs timed in run r11).
-       ``shift_flat.sdc`` reads it and frees ``scan_en``.
+       chain flop untimed (273 of 7,822 chain inputs timed on the
+       database of run r25, against 7,822 with ``shift_flat.sdc``).
+       ``shift_flat.sdc`` reads it, frees ``scan_en`` and sets the port
+       budgets again with the gates open (``make handoff-shift``).
 
 Each model is written by OpenSTA's ``write_timing_model`` in an OpenROAD
 session of its own and without the ports' driving cell, which the writer
