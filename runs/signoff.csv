@@ -22,16 +22,16 @@ mrc,bench_reset_mon_phase_points,48
 mrc,bench_unheld_latency_max_cycles,7
 mrc,bench_workload_window_end_ns,26739.4
 mrc,bench_workload_window_start_ns,1739.38
-mrc,cell_area_um2,7268.64
-mrc,core_area_um2,20095
-mrc,die_area_um2,21336.7
+mrc,cell_area_um2,7248.46
+mrc,core_area_um2,20068.7
+mrc,die_area_um2,21282.3
 mrc,excepted_endpoints,564
 mrc,exceptions,13
-mrc,hold_slack_ns,0.007912
+mrc,hold_slack_ns,0.001839
 mrc,max_delays_ns,1.25
 mrc,period_ns,1.25
-mrc,power_mw,32.405
-mrc,setup_slack_ns,0.048922
-mrc,synth_cells,49401
-mrc,timed_endpoints,34892
-mrc,wire_length_um,355184
+mrc,power_mw,32.1441
+mrc,setup_slack_ns,0.013717
+mrc,synth_cells,49080
+mrc,timed_endpoints,34862
+mrc,wire_length_um,351946
