@@ -379,3 +379,13 @@ record beside this file.
      - 0
      - 54,214 / 7,269 um2
      - ``r23_release_1_2``
+   * - r25, release 1.3 from an empty folder
+     - c1e085a
+     - sign-off (PASS, --record and --release); idle ratio 27.1% at SS
+     - +13.7 (sign-off)
+     - 0
+     - +1.8 FF (sign-off)
+     - 0
+     - 0
+     - 53,951 / 7,248 um2
+     - ``r25_release_1_3``
