@@ -3,25 +3,26 @@ MRC integration notes
 
 The block is delivered as one flat hard macro, ``mrc``, that sits between
 the CXL transaction layer and the four DDR5 subchannel controllers, with the
-four PHY slices against its east edge. This note gives what the chip around
-it must provide and how the hand-off views are used. Ports, formats and
-ordering rules are in the MRC interface specification.
+four PHY slices against its east edge. Ports, formats and ordering rules
+are in the MRC interface specification.
 
-Every figure below is from run r24, the database of release 1.2, built
-from an empty build folder at commit 8d40818:
-sign-off's from its whole run with ``--record``, the others from the make
-targets named beside them, run on the same database. A figure from an
-earlier run names it. Release 1.2 has a smaller outline than release 1.1
-(169.338 x 126.35 um) and release 1.0 (169.994 x 126.836 um), so every pin
-and the PHY slices' origins moved with it.
+The figures below are from run r25, the database of release 1.3, which
+built commit c1e085a from an empty build folder on 12 threads. Its
+``6_final.odb`` has sha256 e5c8f8f02e1f0231 and its GDS 474623aa5c0282c9.
+Sign-off's figures come from its whole run with ``--record``, and the
+others from the make targets named beside them, run on the same database.
+A figure from an earlier run names it.
 
 Outline and pins
 ----------------
 
-The outline is 169.103 x 126.176 um (1.34:1). Utilization was 52.3% at the
-floorplan and is 55.2% after routing (run r24). Signals use M2 to
-M7, and the abstract blocks every used layer over the whole outline, so the
-top reaches the block only at its pins.
+The outline is 168.886 x 126.016 um (21,282 um2, 1.34:1). Utilization is
+52.3% at the floorplan (``make check-floorplan``) and 55.15% after routing
+(sign-off). Release 1.2 (run r24) had an outline of 169.103 x 126.176 um,
+and the pins and the PHY slice origins moved with the outline. The east
+pins and the slices moved 0.217 um west with the east edge, and the lanes
+kept their heights. Signals use M2 to M7, and the abstract blocks each used
+layer over the whole outline, so the top reaches the block only at its pins.
 
 .. list-table::
    :header-rows: 1
@@ -33,21 +34,21 @@ top reaches the block only at its pins.
    * - north
      - M5
      - ``hdr_valid``, ``hdr_data``, ``hdr_ready``, ``ref_active`` (74)
-     - from x = 84.2 to 91.2 um, near the middle
+     - from x = 84.01 to 91.02 um, near the middle
    * - south
      - M5
      - the four release ports, 66 pins each (264)
-     - port 0 westmost: port K from x = 15.8, 40.8, 65.8 and 84.4 um
+     - port 0 westmost, port K from x = 15.76, 40.72, 65.68 and 84.30 um
    * - east
      - M4
      - ``core_clk`` and, for each lane, ``mon_clkK``, ``mon_rst_nK``,
        ``mon_validK``, ``mon_dataK``, ``upd_clkK``, ``upd_validK``,
        ``upd_dataK`` (149)
-     - lane 0 northmost; ``core_clk`` at y = 63.08 um
+     - lane 0 northmost, ``core_clk`` at y = 62.99 um
    * - west
      - M4
      - ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (44)
-     - from y = 59.4 to 63.6 um
+     - from y = 59.24 to 63.37 um
    * - top of the outline
      - M9
      - ``VDD``, ``VSS``
@@ -55,7 +56,7 @@ top reaches the block only at its pins.
 
 Within a lane the 37 pins run south to north at a 0.096 um pitch in the
 order above, ``mon_clkK`` lowest, at y = 95.53, 66.06, 55.40 and 25.93 um
-for lanes 0 to 3.
+for lanes 0 to 3. Positions are pin centres in ``mrc.lef``.
 
 Clocks
 ------
@@ -70,7 +71,8 @@ Clocks
    * - ``core_clk``
      - the memory PLL's DFI clock, east pin
      - 1.25 ns, 10 ns
-     - clocks everything but the monitor lane capture side
+     - clocks everything but the monitor lane capture side. Reaches the
+       registers 277.6 to 341.8 ps after its pin at SS (skew 64.2 ps).
    * - ``mon_clk0`` to ``mon_clk3``
      - forwarded by each PHY slice with its monitor lane
      - 2.5 ns, 10 ns
@@ -79,11 +81,12 @@ Clocks
      - ``core_clk`` divided by two inside the block, forwarded with each
        update lane
      - 2.5 ns, 20 ns
-     - runs through every reset; reaches its pins 339.6 to 345.4 ps after
-       ``core_clk`` at SS
+     - runs through the resets. Reaches its pins 356.4 to 361.2 ps after
+       ``core_clk`` at SS.
 
-In scan shift every clock input runs at 100 MHz and the divider keeps
-running. The divider's flop is not scanned.
+The insertion delays are those of ``make clock-figures``. In scan shift
+every clock input runs at 100 MHz and the divider keeps running. The
+divider's registers are not scanned.
 
 Resets
 ------
@@ -110,8 +113,9 @@ to tick through its synchronizer, gates and pipelines.
      - ``mon_clkK`` and ``core_clk``
 
 The PHY view leaves ``mon_rst_nK`` out, so the chip must drive it. Its pin
-lies between ``mon_clkK`` and ``mon_validK`` in the lane's group. In scan shift every reset must stay released, because a reset
-pulse would clear the chains.
+lies between ``mon_clkK`` and ``mon_validK`` in the lane's group. In scan
+shift the resets must stay released, because a reset pulse would clear the
+chains.
 
 PHY
 ---
@@ -123,7 +127,10 @@ PHY
 * The block holds each update beat from 900 ps before to 900 ps after the
   rising edge of ``upd_clkK`` at its pins. Beats are sent without handshake,
   one per ``upd_clkK`` cycle, and the PHY applies each code when it
-  receives it.
+  receives it. The core edges at which a retrain's first and last beats
+  reach the pins depend on the divider's phase and are given in the block
+  specification, section Update lanes. RTL and gate-level simulation send
+  each stream at the same edges in both phases (``make gate-lane``).
 * The PHY must return its delay codes to their initial value (128) whenever
   ``core_rst_n`` is asserted, because a core reset also returns the trim
   tables to that value.
@@ -155,11 +162,16 @@ timing: in ``func`` 680 ps outside the block on the host interface and the
 resets, 560 ps on refresh status and 500 ps on the release ports, and the
 lane windows above. In ``shift`` every port has 30% of its clock's period on
 each side. Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every
-output as loaded with 5 fF. Budgets count from the mean arrival of their
-clock at the block's registers (296 ps after ``core_clk`` at its pin at SS,
-``make clock-figures``),
-so the top must deliver its data that much later than at an ideal
-clock edge.
+output as loaded with 5 fF.
+
+The host, refresh status, release and ``core_rst_n`` budgets count from the
+mean arrival of ``core_clk`` at the block's registers, 282.5 ps after the
+clock pin at SS (sign-off's ``clock_arrival_core_clk_func_SS_ns``). Each
+``mon_rst_nK`` budget counts from the mean arrival of its ``mon_clkK``,
+134.6 to 153.4 ps at SS. The top must therefore deliver these signals that
+much later than at an ideal clock edge. The lane windows count from the
+clock edge at the pins. The SDC measures the mean arrival on the database
+that it times, so a new database moves the reference.
 
 Supply and IR drop
 ------------------
@@ -170,25 +182,34 @@ static IR-drop target of 3% per rail is the block's own share. In a
 hierarchy the drops of the levels add, so the chip's grid must keep its own
 drop within what is left of the chip's budget.
 
-The drop was judged with the chip's bumps as feed points: 16 um pads at a
-50 um pitch for each rail, a VDD bump at (84.669, 63.175) um and the VSS
-bumps half a pitch off in x and y, each pad taken as points on the M9 straps
-under it. ``signoff/mrc_bumps.toml`` holds them. It is generated by
-``scripts/bump_sources.py`` from the final database (``make bumps``), so it
-follows the straps. Release 1.2 keeps the file made on r18's database,
-because every one of its 27 VDD and 30 VSS points lies on an M9 strap of
-r24. With these feed points the worst rail dropped 1.311%
-(9.2 mV, VSS) at the workload's 32.4 mW. A chip whose
-bumps sit elsewhere over the block must judge the drop again with its own.
+The drop is judged at SS (0.63 V, 100 C) with the chip's bumps as feed
+points. Each rail has 16 um pads at a 50 um pitch, and each pad is taken as
+points on the M9 straps under it. ``signoff/mrc_bumps.toml`` holds them.
+``scripts/bump_sources.py`` generates the file from a final database
+(``make bumps``), with the array centred on the die. The committed file
+comes from release 1.1's database (run r18), with a VDD bump at
+(84.669, 63.175) um and the VSS bumps half a pitch off in x and y. It is
+kept for r25, whose M9 straps stand at the same x positions (4.052 to
+157.652 um). Run on r25's database, the script puts its 27 VDD and 30 VSS
+points on the same straps, 0.167 um lower along them, and finds no bump
+without a strap.
+
+With the committed feed points, VSS drops 1.621% (10.2 mV) and VDD 1.571%
+(9.9 mV) under the workload's 32.14 mW at SS. Both are estimates, because
+the SRAM power comes from the project's own models, with 1.5 mW per 1R1W
+and 1.0 mW per single-port macro taken as estimates. A chip whose bumps sit
+elsewhere over the block must judge the drop again with its own.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final database into
-``build/handoff`` in about 7 minutes, with ``MANIFEST.txt`` naming each
+``build/handoff`` in about 10 minutes (run r25). ``MANIFEST.txt`` names each
 file, its kind, the database and GDS it came from with their checksums, the
-run and the commit. ``HANDOFF_ODB``, ``HANDOFF_GDS`` and
-``HANDOFF_RUN_NAME`` select another database.
+run and the commit. The run is named by the database's checksum unless
+``HANDOFF_RUN_NAME`` names it, and ``HANDOFF_ODB`` and ``HANDOFF_GDS``
+select another database. The views of r25 were written at commit b4cf302,
+with ``shift_flat.sdc`` as of commit 9f4a699.
 
 .. list-table::
    :header-rows: 1
@@ -219,13 +240,17 @@ run and the commit. ``HANDOFF_ODB``, ``HANDOFF_GDS`` and
        to 1 before reading them, or the clocks stay ideal.
    * - ``shift.sdc``
      - the shift constraints as sign-off reads them, with ``scan_en`` held
-       at 1. The kit's clock gates carry ``when : "(ENA) + (!ENA * SE)"``
-       on their clock arc, and with SE held OpenSTA passes no clock
-       through them, so with the kit's Liberty this file leaves every gated
-       chain flop untimed (273 of 7,822 chain inputs timed on the
-       database of run r25, against 7,822 with ``shift_flat.sdc``).
-       ``shift_flat.sdc`` reads it, frees ``scan_en`` and sets the port
-       budgets again with the gates open (``make handoff-shift``).
+       at 1. Not for flat timing with the kit's Liberty.
+
+The kit's clock gates carry ``when : "(ENA) + (!ENA * SE)"`` on their clock
+arc, and OpenSTA passes no clock through a gate whose SE is held. With
+``shift.sdc`` alone the gated chain flops, and the flops that shift from
+them, are untimed, and only 273 of the 7,822 chain inputs of r25 have
+their checks. ``shift_flat.sdc`` reads ``shift.sdc``, frees ``scan_en`` and
+sets the port budgets again with the gates open. It also cuts the paths
+from ``scan_en``, which settles before the first shift edge. With it all
+7,822 chain inputs are timed, with at least 3,789.4 ps of setup at SS and
+8.2 ps of hold at FF (``make handoff-shift``).
 
 Each model is written by OpenSTA's ``write_timing_model`` in an OpenROAD
 session of its own and without the ports' driving cell, which the writer
@@ -236,19 +261,20 @@ completes each model from the writer's own timing of that clock:
 ``upd_validK`` against the falling edge of ``upd_clkK``, the edge that
 launches them. The data are related to the forwarded clock, not to
 ``core_clk``, because the data change only on every other ``core_clk`` edge.
-Timed from ``core_clk``, every update lane would show a hold miss of about
-845 ps at the PHY at SS (run r13, on the database of r06). OpenSTA warns that such a timing group starts at an
-output pin, and times it as written. The other ``upd_clk`` checks (scan chain
-20, ``scan_en`` and the resets) count against ``core_clk``, which takes one
-core period off their setup. ``scan_en`` in both modes and the resets in ``shift`` are held by
-case analysis in their SDC, and are left free for the models so that each
-port has its checks.
+Timed from ``core_clk``, each update lane would show a hold miss of about
+845 ps at the PHY at SS (run r13, on the database of r06). OpenSTA warns
+that such a timing group starts at an output pin, and times it as written.
+The other ``upd_clk`` checks (scan chain 20, ``scan_en`` and the resets)
+count against ``core_clk``, which takes one core period off their setup.
+``scan_en`` in both modes and the resets in ``shift`` are held by case
+analysis in their SDC, and are left free for the models so that each port
+has its checks.
 
 To time the block from a model, the top defines ``core_clk`` at its source
 and a generated clock on each ``upd_clkK`` pin of the block (``-source`` the
 ``core_clk`` source, ``-divide_by 2``). The monitor clocks are defined where
 the PHY forwards them. ``phy/mrc_with_phy.sdc`` does exactly this for the
-lanes. The models carry no on-chip variation: the top's derate reaches their
+lanes. The models carry no on-chip variation. The top's derate reaches their
 delay arcs but not their setup and hold values, which are the block's without
 its 5%. The lane report below is the block's own timing with it.
 
@@ -260,10 +286,10 @@ model, a port without an arc, an arc that the block does not have, or a
 value outside the tolerance (``make handoff-check-fails`` shows it rejecting
 a model without ``upd_valid2``). All six models pass, with 1,063 values
 compared in ``func`` and 1,076 in ``shift`` and none more than 1.7 ps off
-(``hdr_ready``, SS). The writer takes the effect of a load from the
-driving cell's table alone and leaves out what it adds along the block's own
-net; on run r06, before the scan ports had buffers, that put the unbuffered
-scan outputs up to 13.0 ps early in the models.
+(the clock-to-output of ``rel0_data[1]`` at SS). The writer takes the
+effect of a load from the driving cell's table alone and leaves out what it
+adds along the block's net. On run r06, before the scan ports had buffers,
+that put the unbuffered scan outputs up to 13.0 ps early in the models.
 
 PHY views
 ---------
@@ -274,65 +300,105 @@ inputs, ``phy_slice_late.lib`` and ``phy_slice_early.lib``, and
 ``phy_slice.lef``. The late view switches the monitor outputs 1,900 ps after
 each rising edge of ``mon_clk`` and the early one 600 ps after it, so the
 data are stable from 600 ps before to 600 ps after every edge, the
-specification's window. Both check the update inputs 900 ps either side of each rising edge of
-``upd_clk``. Read them with ``read_liberty -max`` and ``-min``. One arc
-holds one delay, which is why there are two views. They serve every corner,
-because the windows are given at the pins.
+specification's window. Both check the update inputs 900 ps either side of
+each rising edge of ``upd_clk``. Read them with ``read_liberty -max`` and
+``-min``. One arc holds one delay, which is why there are two views. They
+serve every corner, because the windows are given at the pins.
 
 The LEF places the slice's pins on its west edge at the block's lane pitch,
 so a slice placed R0 against the east edge faces its lane. Its outline
 (10 x 5.67 um) and blockages stand in for the PHY's own abstract. The slice
-origins, from ``make handoff-phy``, are x = 169.103 um and y = 94.425,
+origins, from ``make handoff-phy``, are x = 168.886 um and y = 94.425,
 64.953, 54.297 and 24.825 um for lanes 0 to 3.
 
 ``make handoff-lanes`` times ``phy/mrc_with_phy.v``, the func model with a
 slice on each lane, flat in OpenSTA at SS, TT and FF, and writes
 ``doc/phy_lane_timing.txt``. ``make handoff-lanes-fails`` shows it stopping
-on a PHY view whose update checks bind to no pin. Every lane is timed at
-every corner and meets its window, with at least 188.3 ps of setup (update
-lane 2, SS) and 378.9 ps of hold (update lane 3, FF) on the update lanes,
-and 366.8 ps and 623.8 ps on the monitor lanes.
+on a PHY view whose update checks bind to no pin. Each lane is timed at
+each corner and meets its window. The least slacks are in the table under
+Lane timing.
 
 Lane timing
 -----------
 
-``make lane-report`` times every lane on the routed database with its SPEF
+``make lane-report`` times each lane on the routed database with its SPEF
 at SS, TT and FF in both modes, with each mode's own SDC, and writes
-``doc/lane_timing.txt``: for each monitor lane the setup and hold slack of
-its window at the pins, the capture skew across its 17 inputs and the
-``mon_clkK`` insertion to its capture flops, and for each update lane the
-window slack at the pins, the pin skew and the ``upd_clk`` insertion to the
-pins. The skews and the ``upd_clk`` insertion are those of
-``scripts/clock_figures.tcl``, measured in ``func``. Since release 1.2 the
-16 data capture flops of each monitor lane are clocked through a clock gate
-at the pins that ``mon_validK`` enables, while the valid capture flop stays
-on ``mon_clkK``. In ``shift`` the report leaves ``scan_en`` free so that the
-gated flops are timed, and a lane's hold slack includes the gate's enable.
+``doc/lane_timing.txt``. For a monitor lane it gives the setup and hold
+slack of the window at the pins, the capture skew across the 17 inputs and
+the ``mon_clkK`` insertion to the capture flops. For an update lane it gives
+the window slack at the pins, the pin skew and the ``upd_clk`` insertion to
+the pins. The skews and the ``upd_clk`` insertion are those of
+``scripts/clock_figures.tcl``, measured in ``func``. The 16 data capture
+flops of each monitor lane are clocked through a clock gate at the pins that
+``mon_validK`` enables, while the valid capture flop stays on ``mon_clkK``.
+In ``shift`` the report leaves ``scan_en`` free so that the gated flops are
+timed, and a lane's hold slack includes the gate's enable.
 
-Every lane meets its window at all three corners in both modes. In
-``func`` the least slack is 180.1 ps of setup on update lane 2 at SS and
-371.1 ps of hold on update lane 3 at FF, and on the monitor lanes 364.8 ps
-of setup (lane 1, SS) and 617.2 ps of hold (lanes 1 and 3, FF). In ``shift`` the
-monitor lanes' hold, which missed by up to 204.4 ps in run r06, is 17.2 ps
-(lanes 1 and 3, FF) to 57.1 ps (lane 1, SS), from the matched delay cells at the
-capture inputs. Capture skews are 5.2 to 32.8 ps, pin skews 3.1 to 13.8 ps,
-and ``upd_clk`` reaches the pins within 345.4 ps at SS.
+Each lane meets its window at all three corners in both modes. The table
+gives the least slack of the lane report and of the flat run with the PHY
+views (``make handoff-lanes``, ``func`` only).
 
-The flat run with the views and the block's own timing differ where the
-model's checks carry no on-chip variation and the view has no port driver:
-on the monitor lanes the flat run reads setup up to 7 ps better than the
-lane report and hold 7 to 21 ps better (lane 0 at SS: 372.1 against 367.9
-ps of setup, 670.5 against 655.9 ps of hold), and on the update lanes 4 to
-10 ps more setup and 7 to 14 ps more hold. The differences were not broken down
-further.
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Timing
+     - Least setup slack (ps)
+     - Least hold slack (ps)
+   * - monitor
+     - lane report, ``func``
+     - 368.2 (lane 2, SS)
+     - 614.4 (lane 1, FF)
+   * - monitor
+     - lane report, ``shift``
+     - 6,768.2 (lane 2, SS)
+     - 14.4 (lane 1, FF)
+   * - monitor
+     - flat, with the PHY views
+     - 366.3 (lane 2, SS)
+     - 623.4 (lane 1, FF)
+   * - update
+     - lane report, ``func``
+     - 187.0 (lane 1, SS)
+     - 371.2 (lane 3, FF)
+   * - update
+     - lane report, ``shift``
+     - 3,837.0 (lane 1, SS)
+     - 10,021.2 (lane 3, FF)
+   * - update
+     - flat, with the PHY views
+     - 192.2 (lane 1, SS)
+     - 378.8 (lane 3, FF)
+
+The monitor lanes' hold in ``shift``, 14.4 ps (lane 1, FF) to 57.3 ps
+(lane 3, SS), comes from the matched delay cells at the capture inputs. At
+SS, the corner of the limits, the capture skews are 8.9 to 33.3 ps and the
+pin skews 5.3 to 18.7 ps. Both are smaller at TT and FF.
+
+The flat run and the block's own timing differ where the model's checks
+carry no on-chip variation and the view has no port driver. On the update
+lanes the flat run reads 2.3 to 9.5 ps more setup and 6.9 to 13.7 ps more
+hold than the lane report. On the monitor lanes it reads 7.6 to 24.8 ps
+more hold, and from 1.9 ps less setup (lane 2, SS) to 5.3 ps more. Lane 0
+at SS, for example, reads 385.5 against 380.4 ps of setup and 669.8 against
+655.4 ps of hold. The differences were not broken down further.
 
 Status
 ------
 
-The block is released as 1.2 from run r24. A whole sign-off run in both
-modes ends SIGNOFF PASS with 28 checks passed, and again with the release
-bars (29 passed). Every own target is met and no item stays open. The idle
-power ratio, the one open item of release 1.1 (17.4%; 27.9% in release
-1.0), is 14.9% against its 15% (``make idle-power``), with 1.181 mW of
-standard cells in standby against 7.938 mW under the bench's workload, at
-TT. The chip's power budget can take these figures as measured.
+Release 1.3 (run r25) passes sign-off in both modes (``SIGNOFF PASS mrc: 28
+passed`` with ``--record``, and 29 passed with the release bars), with +13.7
+ps of setup at SS and +1.8 ps of hold at FF. The block is not signed off,
+because it misses the specification's idle power limit at SS (0.63 V, 100
+C), the corner at which the limit is judged. The miss stands as open in
+``signoff/pending``.
+
+In standby at SS the standard cells draw 2.082 mW against 7.687 mW under
+the bench's workload, which is 27.1% against the limit of at most 15%
+(``make idle-power``). The chip's standby budget must be planned with these
+figures. The 14.9% of release 1.2 was measured at TT and does not hold at
+SS. Leakage makes up 1.221 mW of the standby figure, of which SLVT cells
+draw 0.924 mW, LVT cells 0.241 mW and RVT cells 0.056 mW. SLVT cells are
+14.55% of the cells. By group, the logic and data buffers draw 0.689 mW and
+the gated clock subtrees 0.395 mW, leakage included
+(``make power-breakdown``). The other targets checked on r25 are met.
