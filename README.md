@@ -11,7 +11,7 @@ rank's requests meanwhile. It is one flat level, `mrc`, in ASAP7 at an
 
 ![Floorplan of mrc: the hold ring pairs across the middle, the trim tables in a column at the east edge, cells coloured by unit, ports by edge](doc/floorplan.png)
 
-The picture is the routed database of run r24 (release 1.2), drawn by `make pictures`,
+The picture is the routed database of run r25 (release 1.3), drawn by `make pictures`,
 which also writes [doc/clock_top.png](doc/clock_top.png) (the core_clk tree
 from the pin to the first clock gates) and [doc/layout.png](doc/layout.png)
 (the routed GDS, M4 to M7). Cells that synthesis left unnamed take the unit
@@ -19,24 +19,31 @@ of the named cells on their nets.
 
 ## Status
 
-**Release 1.2** is the release, at commit 8d40818 (the flow, RTL and
-sign-off configuration that built and judged the release database, run
-r24). The commits after it change documents and records, and add a second
-bad input to the clock figures' own check (feeec0b), which the release
-database was run against. Revision 1.2 is a power and area revision with
-the same behaviour at every port in every cycle as 1.1 (`make lockstep`).
-It orders the scan chains by the built clock tree and sizes the tree's top
-to its load (record [runs/r19_scan_order.rst](runs/r19_scan_order.rst)),
-gates each monitor lane's 16 data capture flops on the lane's valid pin and
-opens the intake's input gate only on an accepted header
-([runs/r20_capture_gate.rst](runs/r20_capture_gate.rst)), and mends the
-routed clock tree in up to two rounds
-([runs/r23_release_1_2.rst](runs/r23_release_1_2.rst)).
+**Release 1.3** is the release. Its database is run r25, built from an
+empty build folder with the RTL, flow and sign-off configuration of commit
+c1e085a. The later commits up to the one that states this release change
+no input of a layout stage: they add the own checks of the revision
+(`make gate-lane`, `make handoff-shift`, the idle ratio held to SS), the
+hand-off's flat shift constraints, and documents, and `make signoff` keeps
+every stage by its content stamp. Revision 1.3 mends a simulation race at
+the update lanes: the beat register now loads only at the core edges at
+which `upd_clk` rises, so RTL and gate netlists send every retrain stream
+at the same edges in both phases of the divider (record
+[runs/r25_release_1_3.rst](runs/r25_release_1_3.rst)). The RTL's pins are
+the same as 1.1's and 1.2's in every cycle (`make lockstep`).
 
-Run r24 built the release commit from an empty build folder with `make
-signoff` on 8 threads in 4 h 21 min (the flow's stages 3 h 8 min, the
-hand-off, own scripts and sign-off the rest). Its routed, extracted database
-went through a whole `signoff run` in both modes at SS, TT and FF, with
+**The block is not signed off.** The command passes, but one own target is
+missed: idle standard-cell power is 27.1% of full load at SS (2.082 against
+7.687 mW), against at most 15%. The requirements judge it at SS, 0.63 V,
+100 C, where the earlier releases were judged at TT (1.2 read 14.9% there).
+At SS, leakage is 1.221 of the 2.082 mW in standby, 0.924 mW of it in the
+SLVT cells. The item stands in [signoff/pending](signoff/pending), and no
+change to meet it went into this revision.
+
+Run r25 ran `make final` on 12 threads in 2 h 50 min and then `make
+signoff`, which wrote the hand-off views and ran the own scripts and the
+whole `signoff run` in 1 h 35 min. Its routed, extracted database went
+through a whole `signoff run` in both modes at SS, TT and FF, with
 `--record` and then with `--release`:
 
 ```
@@ -44,74 +51,83 @@ SIGNOFF PASS mrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, f
 SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-Its `6_final.odb` has sha256 a565b110408c6c79 and its GDS 831378fbde726654.
+`make signoff` ended:
 
-Every own target is met, the idle ratio among them: 14.9% against at most
-15% (1.181 against 7.938 mW of standard cells by sign-off's power check at
-TT over the bench's idle and workload windows, as in 1.0 and 1.1; 1.1 read
-17.4% and 1.0 27.9%). Nothing is pending in
-[signoff/pending](signoff/pending).
+```
+signoff: SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+signoff: failed: idle-power
+```
 
-Against 1.1, the cells fall from 58,483 to 54,214 and the hold buffers from
-7,937 to 3,965, setup at SS rises from +31.3 to +48.9 ps, and hold at FF
-is +7.9 ps (1.1: +8.1 ps). The lane capture skew rises from at most
-14.3 ps to at most 32.8 ps at SS, since 16 of each lane's 17 flops now sit
-behind the data gate, and the core_clk skew is 66.2 ps (1.1: 61.3 ps).
+Its `6_final.odb` has sha256 e5c8f8f02e1f0231 and its GDS 474623aa5c0282c9.
+
+Against 1.2, setup at SS falls from +48.9 to +13.7 ps and hold at FF from
++7.9 to +1.8 ps (a trim table's address pin), with a new placement of
+nearly the same netlist (49,080 cells synthesized against 49,401). The die
+is 168.886 x 126.016 um, 0.2 um narrower, so the pins and the PHY slices'
+origins moved with it.
+
+**Release 1.2** (commit 8d40818, run r24, `6_final.odb` sha256
+a565b110408c6c79) stays buildable: `git checkout 8d40818` and `make
+signoff` on 8 threads (4 h 21 min from an empty folder). It signed off
+with `SIGNOFF PASS` with `--record` and `--release`; its idle ratio, then
+judged at TT, was 14.9%; its target table is in the README of 89c3a84.
 
 **Release 1.1** (commit 2e9559b, run r18, `6_final.odb` sha256
 d8f90a45f9df18fa) stays buildable: `git checkout 2e9559b` and `make
 signoff` on 8 threads. Its stages before the ECOs were built in run r17 and
 were not rebuilt from an empty folder. It signed off with `SIGNOFF PASS`
-with `--record` and `--release`, and its idle ratio was 17.4% (1.418
+with `--record` and `--release`, and its idle ratio was 17.4% at TT (1.418
 against 8.160 mW); its target table is in the README of 310397a.
 
 **Release 1.0** (commit 90e4b65, run r15, `6_final.odb` sha256
 78e5ad887b258ae0) stays buildable: `git checkout 90e4b65` and `make
 signoff` on 8 threads (about three hours). A clean checkout of fe5997a (the
 same flow and RTL) rebuilt it bit for bit, and sign-off's power check gave
-its idle figures again (2.416 against 8.649 mW, 27.9%). Its sign-off ended
+its idle figures again (2.416 against 8.649 mW, 27.9% at TT). Its sign-off ended
 `SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults` with `--release`; its target table is in the README
 of be283af.
 
-The table is release 1.2's (run r24, commit 8d40818).
+The table is release 1.3's (run r25, built at c1e085a).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in func and shift | WNS >= 0 at SS, TT, FF | +48.9 ps SS (sign-off; 1.1: +31.3 ps) | r24 |
-| Hold in func and shift | >= 0 | +12.7 ps SS, +10.8 ps TT, +7.9 ps FF (sign-off) | r24 |
-| Lane capture hold in shift | >= 0 | 17.2 to 57.1 ps at every corner, gate enables included (lane report) | r24 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | r24 |
-| Clock slew at register pins | 60 ps | 53.7 ps at TT, 0 of 7,866 pins over | r24 |
-| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r24 |
-| Final netlist against synthesized netlist (equiv) | proved | proved | r24 |
-| Final netlist against the RTL (rtl) | proved | all but 4 of 25,628 compare points proved, those 4 on 20,000 random cycles | r24 |
-| Clock-domain crossings | listed and structured | pass | r24 |
-| Bench on both netlists (gatesim) | pass | pass | r24 |
-| Static IR drop per rail, bumps as feed points | 3% | 1.311% (9.2 mV, VSS; VDD 1.307%) | r24 |
-| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, r24 |
-| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, r24 |
-| Oldest held request, drift injection at the slowest ready | 700, 730, 760 cycles | 460, 458, 453 | bench `drift`, r24 |
-| Hold start and last code inside each rank's refresh | 236 cycles | hold ends by 169, last code by 166 | bench `drift`, r24 |
-| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, r24 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, r24 |
-| Cells (estimate 50,000) | nearest 50,000 | 49,401 synthesized, 54,214 routed (1.1: 49,693 and 58,483) | r24 |
-| Hold buffers | explained by class | 3,742 at the tree, 3,965 routed (1.1: 7,937), by class in the run record | r24, `make hold-buffers` |
-| Die area | at most 21,600 um2 | 21,337 um2 (169.103 x 126.176 um) | r24 |
-| core_clk insertion at SS | 350 ps | 322.4 ps | r24, routed, `make clock-figures` |
-| core_clk skew at SS | 80 ps | 66.2 ps | r24, routed, `make clock-figures` |
-| Unit gate clock-gating setup at SS | >= 0 | +67.1 ps, hold +158.8 ps at FF, both modes | r24, routed, `make root-gates` |
-| upd_clk insertion to its pins | 420 ps | 339.6 to 345.4 ps | r24, routed |
-| Monitor lane capture skew | 60 ps | 5.2 to 32.8 ps over SS, TT and FF | r24, routed, lane report |
-| Update lane pin skew | 80 ps | 10.3 to 13.8 ps | r24, routed, lane report |
-| Idle standard-cell power against full load | <= 15% | 14.9% (1.181 against 7.938 mW, TT; 1.1: 17.4%) | r24, sign-off's power check |
-| Flops behind clock gates | >= 90% | 95.96% (final netlist) | r24 |
-| SLVT share of instances | <= 32% | 14.24% (final netlist) | r24 |
-| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r24 |
-| No control output unknown after reset (four-state) | 0 | 0 | r24 |
-| Outputs differing after reset from random starts (two-state) | 0 | 0 of 8 runs | `make two-state-reset`, r24 |
-| Hand-off models against the block | within 15 ps, every port | 1,063 and 1,076 values, worst 1.7 ps | `make handoff-check`, r24 |
-| Utilization at floorplan | 52% | 52.3%; 54.5% routed (stage figure), 55.2% by sign-off | r24 |
+| Setup in func and shift | WNS >= 0 at SS, TT, FF | +13.7 ps SS (sign-off; 1.2: +48.9 ps) | r25 |
+| Hold in func and shift | >= 0 | +13.3 ps SS, +11.0 ps TT, +1.8 ps FF (sign-off) | r25 |
+| Lane capture hold in shift | >= 0 | 14.4 to 57.3 ps at every corner, gate enables included (lane report) | r25 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | r25 |
+| Clock slew at register pins | 60 ps | 54.6 ps at TT | r25 |
+| DRC, LVS, routing, antenna | clean | 0 DRC, LVS and router violations; the kit has no antenna rules | r25 |
+| Final netlist against synthesized netlist (equiv) | proved | proved | r25 |
+| Final netlist against the RTL (rtl) | proved | all but 4 of 25,607 compare points proved, those 4 on 20,000 random cycles | r25 |
+| Clock-domain crossings | listed and structured | pass | r25 |
+| Bench on both netlists (gatesim) | pass | pass | r25 |
+| Update lane pins, RTL against a gate netlist | equal in both divider phases | equal at 3,953 edges, 5 streams in each phase | `make gate-lane` |
+| Static IR drop per rail, bumps as feed points | 3% | 1.621% (10.2 mV) at SS | r25 |
+| Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, r25 |
+| Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, r25 |
+| Oldest held request, drift injection at the slowest ready | 700, 730, 760 cycles | 460, 458, 453 | bench `drift`, r25 |
+| Hold start and last code inside each rank's refresh | 236 cycles | hold ends by 169, last code by 166 | bench `drift`, r25 |
+| RTL lines and branches covered | 90%, 90% | 99.7%, 99.7% | signoff coverage, r25 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants, r25 |
+| Cells (estimate 50,000) | nearest 50,000 | 49,080 synthesized, 53,951 routed (1.2: 49,401 and 54,214) | r25 |
+| Hold buffers | explained by class | 3,804 at the tree, 3,955 routed (1.2: 3,965), by class in the run record | r25, `make hold-buffers` |
+| Die area | at most 21,600 um2 | 21,282 um2 (168.886 x 126.016 um) | r25 |
+| core_clk insertion at SS | 350 ps | 341.8 ps | r25, routed, `make clock-figures` |
+| core_clk skew at SS | 80 ps | 64.2 ps | r25, routed, `make clock-figures` |
+| Unit gate clock-gating setup at SS | >= 0 | +45.7 ps (port 1's gate), hold +169.8 ps at FF, both modes | r25, routed, `make root-gates` |
+| upd_clk insertion to its pins | 420 ps | 356.4 to 361.2 ps | r25, routed |
+| Monitor lane capture skew | 60 ps | 6.0 to 33.3 ps over SS, TT and FF | r25, routed, lane report |
+| Update lane pin skew | 80 ps | 5.3 to 18.7 ps | r25, routed, lane report |
+| Idle standard-cell power against full load, SS | <= 15% | **missed**: 27.1% (2.082 against 7.687 mW; pending) | r25, sign-off's power check |
+| Flops behind clock gates | >= 90% | 95.99% (final netlist) | r25 |
+| SLVT share of instances | <= 32% | 14.55% (final netlist) | r25 |
+| Scan shift through every chain | 21 of 21 | 21 of 21 on the routed database | r25 |
+| Shift constraints of the hand-off time every chain input | 7,822 | 7,822 (273 with the sign-off SDC) | r25, `make handoff-shift` |
+| No control output unknown after reset (four-state) | 0 | 0 | r25 |
+| Outputs differing after reset from random starts (two-state) | 0 | 0 of 8 runs | `make two-state-reset`, r25 |
+| Hand-off models against the block | within 15 ps, every port | 1,063 and 1,076 values, worst 1.7 ps | `make handoff-check`, r25 |
+| Utilization at floorplan | 52% | 52.3%; 54.5% routed (stage figure), 55.15% by sign-off | r25 |
 
 Setup and hold are sign-off's figures (extracted parasitics, 5% OCV). The
 SRAM timing rests on derived slow and fast views, so every figure that
@@ -148,6 +164,14 @@ report that gave their reason:
   from the requirements and the specification (I1 to I9, and Q1 to Q5 on the
   clock structure and timing), and `make lockstep` compares it with 1.1 in
   every cycle, each captured beat included.
+
+- c1e085a: revision 1.3, a mend of a simulation race (the race in RTL and
+  gate-level simulation of the update lanes, in one of the divider's two
+  phases): the beat register loads only at the core edges at which
+  `upd_clk` rises, flagged by the divider's new register `upd_rise`, and the
+  lane's unit gate opens on the incoming valid. `make lockstep` shows the
+  same pins as 1.1 in every cycle, and `make gate-lane` the same pins in RTL
+  and in a gate netlist.
 
 Synthesis changed too (run r10): register arrays are mapped to flops before
 generic synthesis and every flop takes its register bit's name, which the
@@ -204,9 +228,9 @@ The stage then checks its own edits on the new extraction
 (`flow/eco_clock_check.tcl`), listing every register and SRAM clock pin over
 60 ps at TT with its prediction. Where a register pin is still over 60 ps, a
 second round gives each register pin over 57 ps a buffer of its own beside
-it and checks again: in r24 the first round's split left one flop at
-60.5 ps at the end of a long rerouted wire, and the second round's one
-buffer brought the worst pin to 53.7 ps.
+it and checks again: in r25 the first round left four register pins over
+60 ps (up to 62.0 ps, 15.9 ps over their prediction), and the second
+round's three buffers brought the worst register pin to 54.6 ps.
 
 `flow/eco.tcl` is the second and last stage before GDS: `make final` takes its
 database (`5_4_eco.odb`). Its edits are a list (`ECO_EDITS`): drivers sized up
@@ -223,45 +247,57 @@ reproduces the routed database with 0 violations.
 
 ## Known weaknesses
 
-- The idle ratio meets its 15% target by 0.1 point (14.9%, r24). In
-  standby the standby branch takes 0.240 mW, the free-running flops
-  0.178 mW, leakage 0.171 mW, the clock top 0.134 mW, the monitor lane trees
-  0.103 mW, the header's port buffers and input register 0.094 mW and the
-  update lanes 0.092 mW (`make standby-breakdown`, run record), so a change
-  that adds standby activity can push it over.
+- The idle ratio is missed at SS: 27.1% against 15% (r25). In standby at
+  SS the SLVT cells leak 0.924 mW, the LVT cells 0.241 mW, the standby
+  branch takes 0.210 mW, the free-running flops 0.146 mW and the clock top
+  0.119 mW (`make standby-breakdown`, run record). Without any SLVT leakage
+  the ratio would still be 16.8%, so meeting it needs both a Vt trade on
+  the slack that SS leaves (+13.7 ps) and less standby activity.
 - The clock ECO judges its edits by the placement estimate, which misses a
   rerouted wire's detour (r18: trim table 3's SRAM pin 60.3 ps against
-  40.7 ps predicted; r24: a split net's flop 60.5 ps). Its check after the
+  40.7 ps predicted; r24: a split net's flop 60.5 ps; r25: an intake flop
+  62.0 ps, 15.9 ps over its prediction). Its check after the
   reroute and the second round catch such pins, but the second round's
   buffers are judged by slew only; the skew is read afterwards by the clock
-  figures (66.2 ps in r24).
-- Hold at FF is met by 7.9 ps (a trim table's write data pin). Flat
+  figures (64.2 ps in r25).
+- Hold at FF is met by 1.8 ps (trim table 0's address pin), where the hold
+  ECO's own session read at least 6 ps more. Flat
   timing at a top can read hold inside a block a few picoseconds worse than
   the block alone, so a top should time the block flat once.
-- The last hold misses are mended by the ECO (r24: 59 delay cells) rather
+- The last hold misses are mended by the ECO (r25: 44 delay cells) rather
   than by the flow's repair, which works from placement and global-route
   estimates with both corners in one session; on r07's routed wires such a
   session read the FF hold 28 ps better than sign-off did.
   The ECO leaves inputs fed from ports to the port budgets (none under 8 ps
-  in r24; 47 at FF in r15, all met in sign-off).
+  in r25; 47 at FF in r15, all met in sign-off).
 - The valid flop's BUFx4 in each lane was picked by measured arrival once
   and stands in the clock-tree hook by name; the lane report on the routed
-  database checks the match (capture skew at most 32.8 ps in r24), and the
+  database checks the match (capture skew at most 33.3 ps in r25), and the
   flow does not measure it again.
 - The ECO's capture delay insertion (`flow/eco.tcl`) is not among its
   default edits and has not been run since the data gate was added.
 - After DRT-1231 the ECO's reroute runs the detailed route again from the
   guides; that retry has not been seen to finish (run r22).
 - The IR drop's feed points (`signoff/mrc_bumps.toml`) were generated from
-  release 1.1's database; the 1.2 outline is 0.2 um smaller, and each of the
-  27 VDD and 30 VSS points lies on an M9 strap of r24's abstract. `make
-  bumps` regenerates them from the final database.
+  release 1.1's database. r25's M9 straps stand at the same x positions,
+  and `scripts/bump_sources.py` on r25's database puts its points on the
+  same straps 0.167 um lower, with no bump off a strap. `make bumps`
+  regenerates them from the final database.
 - The tree's upper levels are the builder's. A designed trunk with a hub and
   taps put the registers 30 ps later than the builder's levels and was
   dropped (r07).
-- One mutant survives: a ring's output-stage count without its reset. The
-  port empties the stage within seven edges of reset, so no port shows it
-  after a legal reset (r08).
+- Two mutants survive. One is a ring's output-stage count without its
+  reset: the port empties the stage within seven edges of reset, so no port
+  shows it after a legal reset (r08). The other loads `upd_rise` with 0
+  instead of 1 at the edge that ends a core reset. From the next edge
+  `upd_rise` is the complement of the divider flop whatever it held, and no
+  beat is offered in that first cycle, so no port can show it. Both are
+  reasoned, not proved.
+- `make gate-lane` finds a same-edge race only where Verilator and Icarus
+  order the events differently; it is not a timing check.
+- The block specification gives each beat's fold latency (B or B + 1
+  edges), while the bench and the model apply one latency per lane to the
+  prefetch schedules. Their prefetch checks pass on this RTL.
 - Prefetch codes are checked exactly only where a sequencer is free and no
   other rank is due (`drift`, `reset_mon`); elsewhere the bench accepts the
   window from the first possible flag to the refresh. The trace checker
@@ -313,7 +349,10 @@ an unconnected supply), the floorplan and scan check, `signoff run --early`
 on the placed database, and the own target checks, each with a bad input
 that it must reject. Single steps: `make synth`, `make place`, `make timing`,
 `make check-floorplan`, `make early`, `make four-state`, `make two-state-reset`,
-`make gated-flops`, `make vt-share`, `make function`. Outside CI, `make lockstep`
+`make gated-flops`, `make vt-share`, `make gate-lane`, `make function`.
+`make gate-lane` simulates the RTL in Verilator and a generic gate netlist
+of it in Icarus from one stimulus and compares the update lane pins at every
+core edge, with retrain streams in both phases of the divider. Outside CI, `make lockstep`
 compares release 1.1's RTL (2e9559b) with the working RTL cycle by cycle, `make cts-power`
 estimates the standby ratio of the clock-tree database, and `make root-gates`
 lists every root gate's clock-gating slack; each has a `-fails` target with a
@@ -329,23 +368,26 @@ each stage redone only when the content of its inputs changes), writes the
 hand-off views (`make handoff`: GDS, abstract LEF, netlist, SPEF per corner,
 a Liberty model per mode and corner with the update-lane arcs added, the
 SDC of each mode and a manifest), checks the models against the block
-(`make handoff-check`), times the lanes flat with the PHY views
+(`make handoff-check`), counts the chain inputs that the delivered shift
+constraints time (`make handoff-shift`), times the lanes flat with the PHY views
 (`make handoff-lanes`), writes the lane report (`make lane-report`), runs
 the own target scripts on the final database (four-state, two-state reset,
-gated flops, SLVT share, scan shift, clock figures, idle power and its
+gated flops, SLVT share, scan shift, the gate netlist's update lanes, clock figures, idle power and its
 breakdown, each with its bad input), and then the whole `signoff run`. It is
 not part of CI. It ends with a list of what failed, and exits 1 until the
-design is signed off and every own target is met. For release 1.2 (run r24)
-it ran on 8 threads from an empty build folder in 4 h 21 min, while the
-`--record` and `--release` runs went alongside it on the final database, and
-ended:
+design is signed off and every own target is met. For release 1.3 (run r25)
+`make final` ran on 12 threads from an empty build folder in 2 h 50 min and
+`make signoff` then took 1 h 35 min more, while the `--record` and
+`--release` runs went alongside it on the final database. It ended:
 
 ```
 signoff: SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-signoff: every own script passed and the command signed the design off
+signoff: failed: idle-power
 ```
 
-At releases 1.0 and 1.1 it listed idle-power as failed. `make bumps`
+At releases 1.0 and 1.1 it listed idle-power as failed at TT, and at 1.3 at
+SS. The layout stages repeat exactly only at a fixed thread count: the
+Makefile's default, 12, is r25's. `make bumps`
 regenerates the IR drop's feed points in `signoff/mrc_bumps.toml` from the
 final database.
 
