@@ -165,11 +165,12 @@ report that gave their reason:
   clock structure and timing), and `make lockstep` compares it with 1.1 in
   every cycle, each captured beat included.
 
-- c1e085a: revision 1.3, a mend of a simulation race (the race in RTL and
-  gate-level simulation of the update lanes, in one of the divider's two
-  phases): the beat register loads only at the core edges at which
-  `upd_clk` rises, flagged by the divider's new register `upd_rise`, and the
-  lane's unit gate opens on the incoming valid. `make lockstep` shows the
+- c1e085a: revision 1.3, for the update lanes, whose output registers
+  sampled the beat register at the edge at which it changed in one of the
+  divider's two phases, so RTL and gate-level simulation sent such streams
+  two core cycles apart. The beat register now loads only at the core edges
+  at which `upd_clk` rises, flagged by the divider's new register
+  `upd_rise`, and the lane's unit gate opens on the incoming valid. `make lockstep` shows the
   same pins as 1.1 in every cycle, and `make gate-lane` the same pins in RTL
   and in a gate netlist.
 
