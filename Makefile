@@ -294,15 +294,17 @@ vt-share-fails:
 	@$(PYTHON) scripts/vt_share.py tests/cases/vt_share_too_many_slvt.v; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "vt-share-fails: rejected"; else echo "vt-share-fails: expected exit 1, got $$status"; exit 1; fi
 
-targets: four-state four-state-fails two-state-reset two-state-reset-fails gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails \
-	gate-lane gate-lane-fails
+# CI runs the targets that need no layout beside the flow
+RTL_TARGETS  := four-state four-state-fails two-state-reset two-state-reset-fails gate-lane gate-lane-fails
+FLOW_TARGETS := gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails
+targets: $(RTL_TARGETS) $(FLOW_TARGETS)
 
-# Continuous integration: the function checks run beside the flow through placement
+# Continuous integration: the function checks and the RTL targets run beside the flow through placement
 ci:
 	@mkdir -p $(BUILD)
-	@( $(MAKE) --no-print-directory function > $(BUILD)/ci_function.log 2>&1; echo $$? > $(BUILD)/ci_function.status ) & \
+	@( $(MAKE) --no-print-directory function $(RTL_TARGETS) > $(BUILD)/ci_function.log 2>&1; echo $$? > $(BUILD)/ci_function.status ) & \
 	flow_status=0; \
-	$(MAKE) --no-print-directory model place check-floorplan check-floorplan-fails early targets || flow_status=$$?; \
+	$(MAKE) --no-print-directory model place check-floorplan check-floorplan-fails early $(FLOW_TARGETS) || flow_status=$$?; \
 	wait; cat $(BUILD)/ci_function.log; \
 	function_status=$$(cat $(BUILD)/ci_function.status); \
 	if [ $$flow_status -ne 0 ] || [ $$function_status -ne 0 ]; then \
