@@ -295,7 +295,8 @@ vt-share-fails:
 	if [ $$status -eq 1 ]; then echo "vt-share-fails: rejected"; else echo "vt-share-fails: expected exit 1, got $$status"; exit 1; fi
 
 # CI runs the targets that need no layout beside the flow
-RTL_TARGETS  := four-state four-state-fails two-state-reset two-state-reset-fails gate-lane gate-lane-fails
+RTL_TARGETS  := four-state four-state-fails two-state-reset two-state-reset-fails gate-lane gate-lane-fails \
+                threshold-bench threshold-bench-fails
 FLOW_TARGETS := gated-flops gated-flops-fails vt-share vt-share-fails scan-shift scan-shift-fails
 targets: $(RTL_TARGETS) $(FLOW_TARGETS)
 
@@ -310,8 +311,8 @@ ci:
 	if [ $$flow_status -ne 0 ] || [ $$function_status -ne 0 ]; then \
 		echo "CI: 0 passed, 1 failed"; exit 1; fi; \
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/ci_function.log || { echo "CI: 0 passed, 1 failed"; exit 1; }; \
-	echo "CI: function, model, flow through placement, early sign-off and the twelve target checks passed"; \
-	echo "CI: 18 passed, 0 failed"
+	echo "CI: function, model, flow through placement, early sign-off and the fourteen target checks passed"; \
+	echo "CI: 20 passed, 0 failed"
 
 # Scan shift through every chain of the stitched database
 SCAN_ODB ?= $(RESULTS)/3_place.odb

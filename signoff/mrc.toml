@@ -16,6 +16,22 @@ gds = "build/flow/results/asap7/mrc/base/6_final.gds"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
 
+# Drift threshold boundary: filters that end exactly at the threshold and one
+# below it, read and write, in every lane (tests/threshold)
+[[extra_bench]]
+top = "mrc_threshold_tb"
+files = ["tests/threshold/mrc_threshold_tb.sv"]
+plusargs = ["+test=threshold"]
+
+# The drift flag set only above the threshold: the boundary bench, run on its own,
+# must fail (sign-off's coverage and mutants stop with an error on a failing run,
+# which is not counted as a catch)
+[[fault]]
+name = "drift_threshold_strict"
+patch = "tests/faults/drift_threshold_strict.patch"
+command = "make threshold-bench"
+says = "equal to the threshold; expected one of each"
+
 # Clock-domain crossings in func
 # Each monitor lane's FIFO pointers, drop count and the tracker's init flag cross
 # through two-flop synchronizers. The top bit of a binary count equals its Gray
