@@ -32,6 +32,13 @@ at the same edges in both phases of the divider (record
 [runs/r25_release_1_3.rst](runs/r25_release_1_3.rst)). The RTL's pins are
 the same as 1.1's and 1.2's in every cycle (`make lockstep`).
 
+Commit 9916ec5 adds a test of the drift threshold's boundary: the bench
+`tests/threshold` leaves one rank's filter in every lane exactly at the
+threshold and the other's one below it, in both directions, and checks that
+only the first rank is retrained. The locked bench also passes on RTL that
+sets the flag only above the threshold; this bench fails on it. The RTL, the locked bench and the inputs of every layout
+stage are unchanged, so release 1.3's figures stand.
+
 **The block is not signed off.** The command passes, but one own target is
 missed: idle standard-cell power is 27.1% of full load at SS (2.082 against
 7.687 mW), against at most 15%. The requirements judge it at SS, 0.63 V,
@@ -103,6 +110,7 @@ The table is release 1.3's (run r25, built at c1e085a).
 | Clock-domain crossings | listed and structured | pass | r25 |
 | Bench on both netlists (gatesim) | pass | pass | r25 |
 | Update lane pins, RTL against a gate netlist | equal in both divider phases | equal at 3,953 edges, 5 streams in each phase | `make gate-lane` |
+| Drift flag at the threshold, every lane, read and write | set at \|acc\| equal to the threshold, not one below | rank retrained at 39 (read) and 38 (write) in all 4 lanes; none at 38 and 37 | `make threshold-bench`, 9916ec5 |
 | Static IR drop per rail, bumps as feed points | 3% | 1.621% (10.2 mV) at SS | r25 |
 | Headers accepted, sustained workload | 1000 per 1000 cycles | 1000 | bench `workload`, r25 |
 | Worst unheld request latency | <= 7 cycles | 7 | bench `workload`, r25 |
@@ -296,6 +304,14 @@ reproduces the routed database with 0 violations.
   reasoned, not proved.
 - `make gate-lane` finds a same-edge race only where Verilator and Icarus
   order the events differently; it is not a timing check.
+- The threshold boundary is tested by an extra bench (`tests/threshold`),
+  since the bench of the specification is locked. Sign-off's coverage and
+  mutants run it, but at a release only the locked bench counts, and it
+  has not been run on a netlist (release 1.3's gate simulation, r25, came
+  before it). Coverage and mutants report a failing extra bench as an error
+  rather than a failure, which sign-off's faults check does not count as a
+  catch, so the planted fault (`tests/faults`) is judged by
+  `make threshold-bench` as an own command.
 - The block specification gives each beat's fold latency (B or B + 1
   edges), while the bench and the model apply one latency per lane to the
   prefetch schedules. Their prefetch checks pass on this RTL.
@@ -328,7 +344,7 @@ reproduces the routed database with 0 violations.
 | `scripts/` | derived SRAM views, floorplan check, gated-flop and SLVT shares, four-state and two-state reset, scan shift, idle power ratio and breakdown, clock figures, lane report, hand-off checks, bump feed points, pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs and their records |
-| `tests/` | test inputs written for the project's own checks, the reset and scan benches |
+| `tests/` | test inputs written for the project's own checks, the reset, scan, lock-step, gate-lane and threshold boundary benches, and the planted faults of sign-off's faults check |
 
 ## Tools
 
@@ -350,10 +366,14 @@ an unconnected supply), the floorplan and scan check, `signoff run --early`
 on the placed database, and the own target checks, each with a bad input
 that it must reject. Single steps: `make synth`, `make place`, `make timing`,
 `make check-floorplan`, `make early`, `make four-state`, `make two-state-reset`,
-`make gated-flops`, `make vt-share`, `make gate-lane`, `make function`.
+`make gated-flops`, `make vt-share`, `make gate-lane`, `make threshold-bench`,
+`make function`.
 `make gate-lane` simulates the RTL in Verilator and a generic gate netlist
 of it in Icarus from one stimulus and compares the update lane pins at every
-core edge, with retrain streams in both phases of the divider. Outside CI, `make lockstep`
+core edge, with retrain streams in both phases of the divider. `make
+threshold-bench` runs the threshold boundary bench in Verilator, and
+`make threshold-bench-fails` runs it on RTL whose drift flag is set only
+above the threshold, which it must reject. Outside CI, `make lockstep`
 compares release 1.1's RTL (2e9559b) with the working RTL cycle by cycle, `make cts-power`
 estimates the standby ratio of the clock-tree database, and `make root-gates`
 lists every root gate's clock-gating slack; each has a `-fails` target with a
