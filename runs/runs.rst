@@ -389,3 +389,13 @@ record beside this file.
      - 0
      - 53,951 / 7,248 um2
      - ``r25_release_1_3``
+   * - r26, r25's layout rebuilt with the threshold boundary bench in sign-off
+     - 75cc212
+     - sign-off (PASS, --release, 30 passed with faults)
+     - +13.7 (sign-off)
+     - 0
+     - +1.8 FF (sign-off)
+     - 0
+     - 0
+     - GDS equal to r25's; 7,248 um2
+     - ``r26_threshold_bench``

@@ -36,8 +36,17 @@ Commit 9916ec5 adds a test of the drift threshold's boundary: the bench
 `tests/threshold` leaves one rank's filter in every lane exactly at the
 threshold and the other's one below it, in both directions, and checks that
 only the first rank is retrained. The locked bench also passes on RTL that
-sets the flag only above the threshold; this bench fails on it. The RTL, the locked bench and the inputs of every layout
-stage are unchanged, so release 1.3's figures stand.
+sets the flag only above the threshold; this bench fails on it. The RTL,
+the locked bench and the inputs of every layout stage are unchanged, so
+release 1.3's figures stand. Run r26 rebuilt the layout at 75cc212 from an
+empty build folder (GDS equal to r25's) and ran `signoff run --release`
+with the configuration that adds this bench and its planted fault:
+
+```
+SIGNOFF PASS mrc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+```
+
+(record [runs/r26_threshold_bench.rst](runs/r26_threshold_bench.rst)).
 
 **The block is not signed off.** The command passes, but one own target is
 missed: idle standard-cell power is 27.1% of full load at SS (2.082 against
@@ -306,9 +315,9 @@ reproduces the routed database with 0 violations.
   order the events differently; it is not a timing check.
 - The threshold boundary is tested by an extra bench (`tests/threshold`),
   since the bench of the specification is locked. Sign-off's coverage and
-  mutants run it, but at a release only the locked bench counts, and it
-  has not been run on a netlist (release 1.3's gate simulation, r25, came
-  before it). Coverage and mutants report a failing extra bench as an error
+  mutants run it, but at a release only the locked bench counts, and
+  gate simulation runs only the locked bench, so the boundary has not been
+  simulated on a netlist (r26). Coverage and mutants report a failing extra bench as an error
   rather than a failure, which sign-off's faults check does not count as a
   catch, so the planted fault (`tests/faults`) is judged by
   `make threshold-bench` as an own command.
